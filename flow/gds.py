@@ -9,8 +9,7 @@ cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") fo
 
 # DEF WITH LEF GEOMETRY
 # The technology's own LEF path counts from the DEF's folder, so every LEF is named here in full.
-# Every cell first takes its LEF geometry, which the GDS below replaces. The SRAMs have no GDS in the
-# kit and keep their LEF pins as black boxes.
+# Every cell first takes its LEF geometry, which the GDS below replaces.
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
@@ -25,6 +24,15 @@ options.lefdef_config = config
 layout = pya.Layout()
 layout.read(routed_def, options)
 top = layout.top_cell()
+
+# SRAM BLACK BOXES
+# The SRAMs have no GDS in the kit, so their cells are left empty, as the stock flow leaves them. Their LEF
+# pins are an abstract, not a layout: each signal pin stands 24 nm from a supply stripe, which the deck
+# flags as M4 spacing inside the macro.
+for name in ("fakeram_256x128", "fakeram7_256x32"):
+    cell = layout.cell(name)
+    if cell is not None:
+        cell.clear_shapes()
 
 # CELL AND PARTITION GDS
 merge = pya.LoadLayoutOptions()
