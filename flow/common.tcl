@@ -180,9 +180,11 @@ proc limit_slvt {} {
 
 # DESIGN RULES
 # Repair leaves constant nets alone, and scan_en is held at 0 in functional mode. Its case is lifted
-# for every repair of slew and fanout, so that its tree meets the limits that shift mode needs.
+# for every repair of slew and fanout, so that its tree meets the limits that shift mode needs. Slew is
+# repaired to 90% of the limit, because sign-off's extraction read a repair buffer's input at 334 ps
+# against 320 where the flow's own extraction had it under.
 proc repair_rules {args} {
   unset_case_analysis [get_ports scan_en]
-  repair_design {*}$args
+  repair_design -slew_margin 10 {*}$args
   set_case_analysis 0 [get_ports scan_en]
 }

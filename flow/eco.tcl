@@ -40,6 +40,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_cell_m
 unset_dont_use {HB*_ASAP7*}
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -max_buffer_percent 2
 set_dont_use {HB*_ASAP7*}
+repair_rules
 limit_slvt
 
 # LEGALIZE NEW AND RESIZED CELLS
