@@ -15,9 +15,3 @@ set_load 5 [all_outputs]
 
 source [file join [file dirname [info script]] partition_ports.sdc]
 
-# INGRESS PORTS
-# These face the block's own in* pins, which have 300 ps outside the block. 20 ps more covers the top's
-# port buffers and the few microns between the pins, and the partition keeps the rest of the period.
-set ingress_port_delay 320
-set_input_delay {*}$partition_outside -max $ingress_port_delay [get_ports -filter {direction == input} in*]
-set_output_delay {*}$partition_outside -max $ingress_port_delay [get_ports -filter {direction == output} in*]

@@ -17,15 +17,8 @@ sdc = ["constraints/llr_cond_shift.sdc"]
 
 # PORT BUDGETS
 # Partition ports: 0.6 x 740.7 ps outside on every data port (constraints/partition_ports.sdc), scan ports
-# 3 ns while shifting, and the top's port driver and load. The ingress ports face the block's own in* pins
-# and get their 300 ps and 20 ps for the top's port buffers.
-[[timing.port]]
-name = "in*"
-input_ns = [0.0, 0.320]
-output_ns = [0.0, 0.320]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
+# 3 ns while shifting, and the top's port driver and load. The ingress ports take the same budget, which
+# leaves the top more than its 300 ps and port buffers need.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.444]
