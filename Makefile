@@ -13,8 +13,9 @@ CI_OUT := build/ci
 # Every partial run gets its own folder, because a run empties the one it writes to.
 .PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 .PHONY: $(addprefix signoff-,$(LEVELS))
+# Coverage joins the bench from RTL freeze on. It reruns the benches in a coverage build (2 to 3 minutes).
 $(addprefix bench-,$(LEVELS)): bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j 2 --out $(CI_OUT)/$*-bench
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage -j 2 --out $(CI_OUT)/$*-bench
 
 $(addprefix mutants-,$(LEVELS)): mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j 4 --out $(CI_OUT)/$*-mutants
