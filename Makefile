@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/simulation.mk
 include flow/flow.mk
+include scripts/flat/flat.mk
 include scripts/sim/sim.mk
 include tb/lanes.mk
 
@@ -40,8 +41,8 @@ signoff:
 	$(MAKE) final-ldpc_dec gds-ldpc_dec views-ldpc_dec final-llr_cond gds-llr_cond views-llr_cond
 	$(MAKE) final-ibanda gds-ibanda
 	status=0; \
-	for target in signoff-llr_cond signoff-ldpc_dec signoff-ibanda sim-checks check-floorplan check-utilization \
-	              check-slvt check-channels check-final; do \
+	for target in signoff-llr_cond signoff-ldpc_dec signoff-ibanda flat-timing sim-checks check-floorplan \
+	              check-utilization check-slvt check-channels check-final; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

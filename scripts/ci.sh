@@ -90,6 +90,7 @@ collect flow-ldpc_dec flow-llr_cond
 step synth-ibanda make synth-ibanda
 start equiv-ibanda make equiv-ibanda
 step flow-ibanda make final-ibanda gds-ibanda
+step flat-timing make flat-timing
 
 # CHECKS ON THE PLACED AND ROUTED DESIGN
 for level in ldpc_dec llr_cond ibanda; do
