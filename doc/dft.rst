@@ -65,8 +65,9 @@ cover finding D5 of the review note (*Design review*).
      - the flops on no chain are the two of each reset synchronizer and no
        other, and every chain holds at most 1,500 flops of its own clock
 
-The stitched netlist is written from the DEF of the latest stitched stage
-(``SIM_STAGE``, ``6_place`` by default) by ``write_netlist.tcl``, which uses
+The gate netlist is written from the DEF of the final layout
+(``SIM_STAGE``, ``10_final`` by default, clock tree, hold buffers and fill
+included) by ``write_netlist.tcl``, which uses
 the router's commands. The gate-level runs read the kit's Verilog cell models
 without timing, and the project's own models of the two SRAM macros. The kit has Verilog models of the RVT cells
 only, so the scripts map the LVT and SLVT cells onto them in a copy of the
@@ -145,10 +146,11 @@ that the interface note gives its scan bit, and no flop may sit on two chains.
 Results
 -------
 
-The figures below come from the ``sim-reset``, ``sim-shift`` and
-``sim-chains`` targets of every level, started at 02:01 UTC on 22 December
-2026 on the ``6_place`` layouts and synthesized netlists in the tree at that
-time. Every check passed.
+The figures below come from ``make sim-checks`` at commit f4a2bbc (with
+``SIM_STAGE`` set to ``10_final``, the default from the next commit on), run at
+15:16 UTC on 22 December 2026 on the final layouts of that tree and its
+synthesized netlists. The gate runs are labelled ``stitched`` in the log. Every
+check passed.
 
 .. list-table::
    :header-rows: 1
@@ -165,19 +167,22 @@ time. Every check passed.
      - 2 (``u_reset_sync``)
    * - ``llr_cond``
      - 10
-     - 738 (chains 0, 1, 3, 5, 6, 8), 739 (chains 2, 4, 7, 9)
-     - the four chains of 739
+     - 786 (chains 0 and 5), 787 (the other eight)
+     - the eight chains of 787
      - 2 (``u_reset_sync``)
    * - ``ibanda``, own logic
      - 5
-     - 1,255 (chains 58 to 61), 170 (chain 62)
-     - chains 58 to 61
+     - 1,256 (chains 58, 59 and 61), 1,255 (chain 60), 170 (chain 62,
+       ``egress_clk``)
+     - chain 60
      - 8 (four synchronizers)
 
 The inverters on every chain came in pairs, so the polarity follows the flop
 count. At the top all 63 chains of the block shifted, with the same lengths and
-polarities as in the partitions' own runs. The top's own logic holds 5,198
-flops, the decoder 15,184 and the conditioner 7,386.
+polarities as in the partitions' own runs. The top's own logic holds 5,201
+flops, the decoder 15,184 and the conditioner 7,870. With 8% more flops from
+the final RTL drop, the longest chain would hold about 1,367 flops, so the drop
+adds no scan port.
 
 .. list-table::
    :header-rows: 1
@@ -185,31 +190,25 @@ flops, the decoder 15,184 and the conditioner 7,386.
    * - level
      - reset, RTL (s)
      - reset, synthesized (s)
-     - reset, stitched (s)
+     - reset, final layout (s)
      - shift, simulation and total (s)
-     - count (s)
    * - ``ldpc_dec``
      - 0.1
-     - 0.3
-     - 0.5
-     - 1.9, 4.5
-     - 3.6
+     - 0.2
+     - 0.6
+     - 1.1, 5.7
    * - ``llr_cond``
      - 0.1
      - 0.3
-     - 0.6
-     - 1.1, 2.3
-     - 1.6
+     - 0.4
+     - 1.1, 4.3
    * - ``ibanda``
      - 0.2
-     - 1.3
-     - 2.2
-     - 5.9, 10.8
-     - 4.9
+     - 0.8
+     - 2.8
+     - 3.1, 17.6
 
-The shift total includes reading and tracing the netlists. The count is the
-wall time of its make target, and the count of the top reads both partitions'
-netlists too. The top's shift took 0.9 GB of memory, and every other run less.
+The shift total includes reading and tracing the netlists.
 
 Each check fails on a damaged input, which ``tests/cases/sim_cases.sh`` makes
 from a copy of a good one (``make sim-cases``):
@@ -239,8 +238,6 @@ Limits
 * The runs have no timing. Hold on the chain hops in the ``shift`` mode is
   left to the timing analysis after the clock tree.
 * Only shifting is simulated. No capture cycle and no pattern set were run.
-* The stitched netlist of ``6_place`` has ideal clocks. The checks must be
-  run again on the routed database once the clock tree is in.
 * The reset runs cover idle inputs and both resets released together. Each
   reset alone is left to the block's testbench (``test=core_reset`` and
   ``test=egress_reset``).

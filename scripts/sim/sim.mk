@@ -3,9 +3,9 @@
 SIM_PYTHON ?= python3 -B
 
 # INPUTS
-# The chains are checked on the latest stitched layout of each level.
+# The chains are checked on the final layout of each level.
 SIM_BUILD := build/simchecks
-SIM_STAGE ?= 6_place
+SIM_STAGE ?= 10_final
 SIM_LEVELS := ldpc_dec llr_cond ibanda
 SIM_PARTITIONS := ldpc_dec llr_cond
 
