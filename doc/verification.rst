@@ -167,8 +167,12 @@ Test plan
    * - ``early_stop``
      - iteration limits 3, 0 (acts as 1) and 15 (acts as 10) with offsets 2, 3
        and 0, converging and non-converging codewords, and the decoder
-       registers read back after each. Then 132 clean short codewords, so
-       that sequence numbers pass 128 and every sequence-table entry is used.
+       registers read back after each. Then 48 short codewords at bit loading
+       12 on both streams (heavy, moderate, and clean with wrong-sign LLRs in
+       the last two block columns), more than the decoders can take, so each
+       decoder must decode at least 6 of them. Then 132 clean short codewords,
+       so that sequence numbers pass 128 and every sequence-table entry is
+       used.
      - early stop, iteration-limit register
    * - ``backpressure``
      - mixed codes with ``eg_tready`` at 30% and 20% ingress gaps, with reads
@@ -224,8 +228,11 @@ Test plan
      - pairs of codewords that complete in the same cycle on both streams (at
        least three pairs required), then a slow medium codeword ahead of three
        fast short ones, with the top status read while they wait (a busy
-       decoder and a held result required)
-     - sequence order, same-cycle rule
+       decoder and a held result required). Then four long codewords at limit
+       3 that never converge, and six short ones on stream 1 once the top
+       status shows every decoder busy. Exactly four of them must complete
+       2,500 cycles later, with every decoder still busy.
+     - sequence order, same-cycle rule, four conditioner slots
 
 Choices the bench makes
 -----------------------
@@ -656,6 +663,24 @@ caught mutants 26, 90 and 92 in ``ibanda-keep-cov2``, which still misses the
 bar with 23 of 30 and passes the control bar with 18 of 20. The twelve runs
 took 25.6 s together in its coverage build, ``early_stop`` 3.6 s of it.
 
+The draw now numbers mutants 26, 16 and 17 of the table as 27, 17 and 18.
+Run again on the bench of commit 4c94546 (``ibanda-mut1``, ``signoff run
+--only mutants``), the check caught 23 of 30, with survivors 0, 4, 6, 14, 15,
+17 and 18. The top grants the lowest-numbered idle decoder whose buffer has
+room (*Top micro-architecture*, *Dispatch*), so ``u_dec2`` and ``u_dec3`` take
+codewords only while the decoders ahead of them are busy. ``early_stop`` now
+keeps all four busy with 48 short codewords close to convergence, and
+``ordering`` checks that the conditioner holds four codewords while no decoder
+is free. Each new check failed in the four-state simulator on a copy of the
+RTL file with the fault put into the one instance by hand, and passed on the
+clean RTL. ``ibanda-mut3`` then caught 26 of 30 (24 failed runs and 2 hangs)
+and 18 of 20 in control logic, which meets both bars. The twelve clean runs
+took 27.3 s together in its mutant build, against 23.6 s in ``ibanda-mut1``.
+``early_stop`` grew from 29,672 to 42,831 core cycles (4.8 s) and
+``ordering`` from 16,915 to 34,466 (4.1 s). In both runs the proofs of the
+survivors were stopped before a verdict to leave memory for a sign-off run
+beside them, so none of the survivors below was proved equivalent.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 38 52
@@ -663,14 +688,14 @@ took 25.6 s together in its coverage build, ``early_stop`` 3.6 s of it.
    * - mutant
      - change
      - status
-   * - 26
+   * - 27
      - ``clock_gate.sv:9`` in ``u_seq_table.g_fields[48]``, enable stuck
        at 0
      - The runs ended before sequence number 48, so the entry was never used.
-       ``early_stop`` now ends with 132 clean short codewords (142 results in
-       all), so every entry of the table is used. It failed on a copy of the
-       table with that gate held off (result seq 48: header ``000Xxx30``,
-       expected ``00008830``). Caught in ``ibanda-keep-cov2``.
+       ``early_stop`` now ends with 132 clean short codewords (then 142
+       results in all), so every entry of the table is used. It failed on a
+       copy of the table with that gate held off (result seq 48: header
+       ``000Xxx30``, expected ``00008830``). Caught in ``ibanda-keep-cov2``.
    * - 92 (control)
      - ``top_seq_table.sv:52``, the write enable of entry 37 stuck at 0
      - The same. Caught in ``ibanda-keep-cov2``.
@@ -678,11 +703,12 @@ took 25.6 s together in its coverage build, ``early_stop`` 3.6 s of it.
      - ``top_seq_table.sv:33``, lost reset of the ``done`` flags
      - Entries that no run had reached kept their random start. Caught in
        ``ibanda-keep-cov2`` by the same stretch.
-   * - 17
+   * - 18
      - ``reset_sync.sv:12`` in ``u_cond``, first stage stuck at 1
      - The conditioner leaves reset one cycle earlier. The interface bounds
-       the ``tready`` low time from below only, so no check can see it.
-   * - 16
+       the ``tready`` low time from below only, and levels leave reset on
+       their own cycles, so no check can see it.
+   * - 17
      - ``dec_load.sv:97``, reset value of ``sub_block`` 16
      - Every header clears ``sub_block`` before the first write.
    * - 94 (control)
@@ -692,18 +718,53 @@ took 25.6 s together in its coverage build, ``early_stop`` 3.6 s of it.
      - ``cond_stream.sv:300``, step 7 of the pilot update also taken in idle
        steps
      - The leading one is computed again from a mean that has not changed.
-   * - 0, 6, 14, 15
-     - decoder datapath and control in single copies (lane 48 of
-       ``u_dec3``, the sign-change compare of ``u_dec2``, the source field of
-       ``u_dec3``'s result beats, one home-address tap of ``u_dec0``)
-     - Each sits in one of four decoders, and the top cannot choose which
-       decoder takes a codeword. Not analysed further.
+   * - 0
+     - ``dec_lanes.sv:119`` in ``u_dec3``, lane 48, bit 3 of
+       ``old_record.edge_index`` stuck at 0 in the compare with ``old_edge``
+     - The lane takes min1 for min2 (or the reverse) as the old message of
+       one edge. ``u_dec3`` takes a codeword only under full load, which came
+       mostly from the hopeless codewords of ``workload``, and the wrong
+       message did not change their results. ``early_stop`` now gives every
+       decoder at least 6 of its 48 busy-decoder codewords (10 to 13 in the
+       four-state run). It failed on a copy of ``dec_lanes.sv`` (result seq
+       21 of stream 1: data beat 1 is ``b012920b...``, expected
+       ``f012920b...``). Caught in ``ibanda-mut3``.
+   * - 6
+     - ``dec_ctrl.sv:499`` in ``u_dec2``, ``update_pipe[4]`` read as entry 0
+       for ``compare_valid``
+     - Sign changes never mark the iteration, so ``u_dec2`` stops after the
+       first iteration whose check rows are all satisfied. Clean codewords
+       with wrong-sign LLRs in the last two block columns reach such an
+       iteration while signs still change, and a third of the 48 codewords
+       in ``early_stop`` are of that kind. It failed on a copy of
+       ``dec_ctrl.sv`` (result seq 47 of stream 1: header ``0004942f``,
+       expected ``0004542f``, two iterations and converged against ten).
+       Caught in ``ibanda-mut3``.
    * - 4
      - ``cond_slots.sv:82``, ``want1`` stuck at 1 in the claim of slot 2
      - Slot 2 is claimed unasked the first time slot 3 is busy while slot 2
        is free. It is never released, so the conditioner goes on with three
-       slots. The interface does not state the slot count, and the
-       ``workload`` run still gives 2,543 Mbit/s on a copy with the mutant.
+       slots, and ``workload`` still gives 2,543 Mbit/s. The slot count is
+       stated (*Top micro-architecture*, *Dispatch*, and *Conditioner
+       micro-architecture*, *Slot management*), so ``ordering`` now requires
+       four codewords to complete while every decoder is busy. It failed on a
+       copy of ``cond_slots.sv`` (``3 codewords completed on stream 1 while
+       every decoder was busy, expected one in each of the four slots``).
+       Caught in ``ibanda-mut3``.
+   * - 14
+     - ``dec_hd_stage.sv:74`` in ``u_dec3``, ``out_src`` 1 instead of 0 in
+       the idle arm
+     - ``hd_src`` changes only in cycles with ``hd_valid`` 0, and the top
+       uses ``hd_src`` only together with ``hd_valid`` and the beat type
+       (``status_seen`` and ``data_seen`` in ``top_logic.sv``). No output can
+       change.
+   * - 15
+     - ``dec_edge_fifo.sv:38`` in ``u_dec0.u_ctrl.u_home``, bit 9 of the tap
+       for degree 34 stuck at 1
+     - Layers 1 to 4 of the long code all have degree 34, so the tap loop
+       has four arms with the same compare. The mutant sits in an arm that a
+       later one always overrides (two nested multiplexers on one select in
+       the mutated netlist), so no output can change.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
