@@ -50,3 +50,66 @@ Four checks failed::
 * No figures were recorded yet, so the ``record`` check has nothing to compare.
 
 The decoder and the top have had no whole run yet.
+
+Second run: SIGNOFF PASS
+------------------------
+
+The whole run of ``llr_cond`` was repeated with ``--record`` from 15:12 to
+15:45 UTC on 22 December 2026, on the layout that the flow rebuilt from commit
+4c94546, with the pending list that this record lands with. It ended
+in ``SIGNOFF PASS llr_cond: 27 passed``, and its figures are the conditioner's
+rows of ``runs/signoff.csv``. Three changes closed the first run's failures:
+
+* The GDS writer now leaves the SRAM cells empty (commit d5b669c). All 628
+  markers lay inside the slot macros, whose LEF abstract draws each signal pin
+  24 nm from a supply stripe, and sign-off read the pin shapes as drawn metal.
+  The kit has no GDS for these macros.
+* Repair holds slew to 90% of the limit, and the ECO after routing repairs
+  slew again (commit 5dca1b2).
+* The ingress ports take the partition budget, so the configuration and the
+  constraints agree (commit 5f8a9cf).
+
+::
+
+    PASS  drc          3 of 3 items passed, 1803 s
+            note: 50096 markers lie in 11 rules that stock blocks break too, and are not judged
+    PASS  electrical   13 of 13 items passed, 515 s
+    PASS  ir           2 of 2 items passed, 1360 s
+    PASS  mutants      2 of 2 items passed, 1917 s
+            note: all: 96.7% by the design's own bench alone, which is what binds at a release
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS llr_cond: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (a7b389a)
+     - second run (4c94546)
+   * - M4.S.2 markers
+     - 628
+     - 0
+   * - worst slew (ps, limit 320)
+     - 334
+     - within the limit
+   * - setup slack (ps)
+     - +26.0
+     - +2.3
+   * - hold slack (ps)
+     - +14.6
+     - +17.4
+   * - power (mW, estimate)
+     - 81.3
+     - 80.6, of which 66.4 in the SRAMs
+   * - static IR drop (estimate)
+     - 0.86%
+     - 0.95% (6.7 mV), against 1.5%
+   * - coverage, lines and branches
+     - 100%, 99.3%
+     - 100%, 99.3% by the top's bench
+
+The setup slack fell from +26.0 to +2.3 ps because the ingress inputs now carry
+the partition budget, whose worst path (``scan_in[5]`` to
+``grant_seq_held[0]``) runs against it. Power and IR drop rest on the
+typical-only SRAM views and are estimates. The DRC deck ran on 106 of the
+die's 529 windows, as sign-off draws them.

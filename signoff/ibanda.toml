@@ -63,17 +63,20 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# The partitions' own whole runs, as make signoff-LEVEL writes them
 [[macro]]
 name = "llr_cond"
 lef = "build/llr_cond/pnr/llr_cond.lef"
 gds = "build/llr_cond/pnr/final.gds"
 lib = { slow = "build/llr_cond/pnr/llr_cond_slow.lib", typical = "build/llr_cond/pnr/llr_cond_typical.lib", fast = "build/llr_cond/pnr/llr_cond_fast.lib" }
+report = "build/signoff-runs/llr_cond/report.json"
 
 [[macro]]
 name = "ldpc_dec"
 lef = "build/ldpc_dec/pnr/ldpc_dec.lef"
 gds = "build/ldpc_dec/pnr/final.gds"
 lib = { slow = "build/ldpc_dec/pnr/ldpc_dec_slow.lib", typical = "build/ldpc_dec/pnr/ldpc_dec_typical.lib", fast = "build/ldpc_dec/pnr/ldpc_dec_fast.lib" }
+report = "build/signoff-runs/ldpc_dec/report.json"
 
 # SCAN
 [[inserted]]
