@@ -2,8 +2,9 @@
 set boxes {}
 set views {}
 set sources {}
+set undefined free
 foreach word $argv {
-  if {[regexp {^(level|out|sdc|libs|resets|threads|boxes|views)=(.*)$} $word -> key value]} {
+  if {[regexp {^(level|out|sdc|libs|resets|threads|boxes|views|undefined)=(.*)$} $word -> key value]} {
     set $key $value
   } else {
     lappend sources $word
@@ -35,7 +36,15 @@ set box_options {}
 foreach box $boxes {
   lappend box_options -blackbox $box
 }
-read_rtl -top $level {*}$box_options {*}$sources
+
+# Values that the RTL leaves open (reads past the end of an array) are left to synthesis by default.
+# With undefined=fixed each gets one value as the design is read, so every reader of such a read sees
+# the same value and the equivalence check can pair the registers behind it.
+set read_options {}
+if {$undefined ne "free"} {
+  lappend read_options -undefined $undefined
+}
+read_rtl -top $level {*}$read_options {*}$box_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS

@@ -57,11 +57,15 @@ level_sdc = $(if $(filter ibanda,$(1)),,constraints/partition_ports.sdc)
 .SECONDARY:
 
 # SYNTHESIS RULES
+# In the decoder, each read past the end of an array takes one value as the RTL is read. Left free, the
+# value is chosen at each reader on its own, and the equivalence proof of the decoder never converges.
+undefined_reads = $(if $(filter ldpc_dec,$(1)),fixed,free)
+
 build/%/synth/synth.v: $(SYNTH_SCRIPT) constraints/%_func.sdc constraints/%.sdc $$(call level_sdc,$$*) \
                        $$(call level_json,$$*) $$(call level_sources,$$*)
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)
-	$(GATESYN) $(SYNTH_SCRIPT) level=$* out=$(@D) sdc=constraints/$*_func.sdc threads=$(SYNTH_THREADS) \
+	$(GATESYN) $(SYNTH_SCRIPT) level=$* out=$(@D) sdc=constraints/$*_func.sdc threads=$(SYNTH_THREADS) undefined=$(call undefined_reads,$*) \
 	  libs="$(SS_LIBS) $(MACRO_LIBS)" resets="$(call level_resets,$*)" boxes="$(call level_boxes,$*)" \
 	  views="$(if $(filter ibanda,$*),$(PARTITION_VIEWS))" $(call level_sources,$*) > $(@D)/synth.log 2>&1
 
