@@ -34,6 +34,16 @@ for name in ("fakeram_256x128", "fakeram7_256x32"):
     if cell is not None:
         cell.clear_shapes()
 
+# LEVEL'S OWN CELLS
+# The via cells that the DEF defines take the level's name in front. Each level's grid defines its own
+# vias, and two partitions had a VIA56 of one name and different sizes, so the top's GDS held one
+# partition with the other's via.
+kept = {"fakeram_256x128", "fakeram7_256x32", "ldpc_dec", "llr_cond"}
+for cell in list(layout.each_cell()):
+    if cell.cell_index() != top.cell_index() and cell.name not in kept \
+            and not re.search(r"_ASAP7_75t_(R|L|SL)$", cell.name):
+        cell.name = f"{top.name}_{cell.name}"
+
 # CELL AND PARTITION GDS
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
