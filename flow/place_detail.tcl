@@ -32,6 +32,11 @@ repair_timing -setup -setup_margin 0
 # THRESHOLD SHARE
 limit_slvt
 
+# LEVEL'S OWN STEPS
+if {[file exists $flow_dir/$level/place_detail.tcl]} {
+  source $flow_dir/$level/place_detail.tcl
+}
+
 # LEGALIZE
 detailed_placement
 optimize_mirroring
