@@ -86,6 +86,20 @@ stage = "layout"
 reason = "Scan flops replace the plain flops after the floorplan and the chains are stitched by placement, so the scan ports are wired in the layout only"
 
 # CROSSINGS
+# The partitions are blocks here, so the raw reset ends at their pins and the search can not see the
+# synchronizer inside. Each partition's own run checks that crossing.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_cond.core_rst_n", "u_dec*.core_rst_n"]
+reason = "The raw core reset enters each partition at its core_rst_n pin, behind which it reaches only the partition's reset synchronizer, as the partition's own crossing check shows"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_cond.scan_in", "u_dec*.scan_in"]
+reason = "With scan_en at 0 in functional mode, scan_in reaches only the unselected scan inputs of each chain's first flop, which the equivalence check with scan_en at 0 proves; the ports have no setup check in this mode, so the search takes them as asynchronous"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "egress_rst_n"]
@@ -104,11 +118,3 @@ reason = "FIFO words written on core_clk and read on egress_clk only at entries 
 # POWER
 [power]
 workload = "test=workload"
-
-# RESERVED INPUT BITS
-# The interface reserves these beat bits; they must be 0 and nothing reads them.
-[[allow]]
-what = "unread_input"
-names = ["in0_tdata[64]", "in0_tdata[65]", "in0_tdata[66]", "in0_tdata[67]", "in0_tdata[68]", "in0_tdata[69]", "in0_tdata[70]", "in0_tdata[71]", "in0_tdata[72]", "in0_tdata[73]", "in0_tdata[74]", "in0_tdata[75]", "in0_tdata[76]", "in0_tdata[77]", "in0_tdata[78]", "in0_tdata[79]", "in0_tdata[80]", "in0_tdata[81]", "in0_tdata[82]", "in0_tdata[83]", "in0_tdata[84]", "in0_tdata[85]", "in0_tdata[86]", "in0_tdata[87]", "in0_tdata[88]", "in0_tdata[89]", "in0_tdata[90]", "in0_tdata[91]", "in0_tdata[92]", "in0_tdata[93]", "in0_tdata[94]", "in0_tdata[95]",
-         "in1_tdata[60]", "in1_tdata[61]", "in1_tdata[62]", "in1_tdata[63]", "in1_tdata[64]", "in1_tdata[65]", "in1_tdata[66]", "in1_tdata[67]", "in1_tdata[68]", "in1_tdata[69]", "in1_tdata[70]", "in1_tdata[71]", "in1_tdata[72]", "in1_tdata[73]", "in1_tdata[74]", "in1_tdata[75]", "in1_tdata[76]", "in1_tdata[77]", "in1_tdata[78]", "in1_tdata[79]", "in1_tdata[80]", "in1_tdata[81]", "in1_tdata[82]", "in1_tdata[83]", "in1_tdata[84]", "in1_tdata[85]", "in1_tdata[86]", "in1_tdata[87]", "in1_tdata[88]", "in1_tdata[89]", "in1_tdata[90]", "in1_tdata[91]", "in1_tdata[92]", "in1_tdata[93]", "in1_tdata[94]", "in1_tdata[95]"]
-reason = "reserved bits of the ingress beats: in0_tdata 95 to 64 and in1_tdata 95 to 60 carry nothing"
