@@ -146,11 +146,10 @@ that the interface note gives its scan bit, and no flop may sit on two chains.
 Results
 -------
 
-The figures below come from ``make sim-checks`` at commit f4a2bbc (with
-``SIM_STAGE`` set to ``10_final``, the default from the next commit on), run at
-15:16 UTC on 22 December 2026 on the final layouts of that tree and its
-synthesized netlists. The gate runs are labelled ``stitched`` in the log. Every
-check passed.
+The figures below come from ``make sim-checks`` at 18:15 UTC on 22 December
+2026, on the final layouts and synthesized netlists of commit 63653de. The gate
+runs are labelled ``stitched`` in the log. Every check passed, with the same
+chains and polarities as on the layouts of commit 4c94546.
 
 .. list-table::
    :header-rows: 1
@@ -194,19 +193,19 @@ adds no scan port.
      - shift, simulation and total (s)
    * - ``ldpc_dec``
      - 0.1
-     - 0.2
+     - 0.3
      - 0.6
-     - 1.1, 5.7
+     - 1.4, 6.8
    * - ``llr_cond``
      - 0.1
-     - 0.3
      - 0.4
-     - 1.1, 4.3
+     - 0.5
+     - 2.5, 6.6
    * - ``ibanda``
      - 0.2
-     - 0.8
-     - 2.8
-     - 3.1, 17.6
+     - 1.5
+     - 4.1
+     - 5.4, 20.4
 
 The shift total includes reading and tracing the netlists.
 
