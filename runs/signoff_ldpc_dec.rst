@@ -55,5 +55,50 @@ survivors are those of the verification note (*Surviving mutants*). The DRC
 deck ran on a draw of 97 windows of 483.
 
 The project's own equivalence proof of this netlist (``make equiv-ldpc_dec``)
-still ends without a verdict, while sign-off's ``equiv`` and ``rtl`` checks
-prove it. That is the pending row ``equiv-ldpc_dec``.
+ended without a verdict, while sign-off's ``equiv`` and ``rtl`` checks proved
+it.
+
+Second run: the deciding one
+----------------------------
+
+Commit 35aa597 synthesizes the decoder with one fixed value for each read
+past the end of an array, so that its own proof converges (EQUIVALENT in
+45 s), and commit f1f8116 renames the via cells in every level's GDS. The
+decoder's layout was built again from commit 63653de (17:30 UTC), and its whole
+run went from 17:37 to 18:27 UTC with ``--record``: 49 minutes at four cores
+and 12.0 GB at most. It ended in ``SIGNOFF PASS ldpc_dec: 27 passed``, and its
+figures replace the first run's in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (4c94546)
+     - second run (63653de)
+   * - synthesized cells
+     - 69,735
+     - 69,068
+   * - placed cells
+     - 82,362
+     - 83,032 (11,787 um2)
+   * - setup slack, func at SS
+     - +18.8 ps
+     - +20.1 ps
+   * - hold slack, func at FF
+     - +8.1 ps
+     - +8.9 ps
+   * - clock skew (own registers)
+     - 19.6 ps
+     - 24.4 ps
+   * - coverage, lines and branches
+     - 100%, 99.1%
+     - 100%, 99.1%
+   * - mutants caught, all and control
+     - 93.3%, 90.0%
+     - 93.3%, 90.0%
+   * - power (estimate)
+     - 113.0 mW
+     - 114.6 mW, 60.2 mW in the SRAMs, 11.7 mW in the clock
+   * - static IR drop (estimate)
+     - 1.03% (7.2 mV)
+     - 0.89% (6.2 mV), against 1.5%

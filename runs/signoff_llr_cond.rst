@@ -113,3 +113,14 @@ the partition budget, whose worst path (``scan_in[5]`` to
 ``grant_seq_held[0]``) runs against it. Power and IR drop rest on the
 typical-only SRAM views and are estimates. The DRC deck ran on 106 of the
 die's 529 windows, as sign-off draws them.
+
+Third run: the deciding one
+---------------------------
+
+Commit f1f8116 renames the via cells in every level's GDS, so the conditioner's
+GDS changed in its cell names alone, and the layout built from commit 63653de
+is otherwise the same (same DEF, +2.78 ps and +16.92 ps in the flow). Its whole
+run went from 18:09 to 18:42 UTC with ``--record`` (33 minutes, 24.3 GB at
+most) and ended in ``SIGNOFF PASS llr_cond: 27 passed``, with the same figures
+as the second run: setup +2.3 ps, hold +17.4 ps, power 80.6 mW and IR drop
+0.95% (estimates), 100% of lines and 99.3% of branches covered.
