@@ -1,17 +1,15 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it. They worked concrete cases through it and reported only faults they could
-show. Findings D1 to D9 came from the first review of the plan, and S1 to S5
-from a second review, which looked again at the reset and power rules. R1 was
-found in a run of the reference model after the plan was fixed, and it changed
-the decoder's arithmetic. Every
-row is fixed in the specification, which is the plan (*Ibanda-LDPC plan*)
-together with the interface note (*Ibanda-LDPC interface*).
+The plan was reviewed against the requirements in three readings: ordinary
+operation, limits and mode changes, and budgets. Findings D1 to D9 came from
+that review, and S1 to S5 from a second reading of the reset and power rules.
+R1 was found in a run of the reference model after the plan was fixed, and it
+changed the decoder's arithmetic. Every row is fixed in the specification,
+which is the plan (*Ibanda-LDPC plan*) together with the interface note
+(*Ibanda-LDPC interface*).
 
-Bench runs are named as in the verification note (*Verification*). Runs and
-scripts marked (not built) did not exist when this table was last updated.
+Bench runs are named as in the verification note (*Verification*).
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +98,12 @@ scripts marked (not built) did not exist when this table was last updated.
      - ``core_clk`` runs to a trunk point near the middle of the strip, and
        matched branches reach every partition clock pin with equal latency. The
        top pads the remaining hold on the hop nets. Plan, section *Clock plan*.
-     - The flat timing script across the levels at FF, and the skew report at
-       the partition clock pins (both not built).
+     - The flat timing of the block (``make flat-timing``) at SS and FF, and
+       the skew report at the partition clock pins
+       (``flow/clock_skew.tcl``). Both pass: setup +3.59 ps at SS and hold
+       +10.03 ps at FF flat, and the decoders' clock pins lie within 2.7 ps
+       of each other (run records *Flat timing of the block* and *First full
+       pass*).
    * - D8
      - Below 56 lanes the short code folds by 2, so the four decoders give
        about 1,300 Mbit/s against 2,228. At 36 lanes and fewer the long code
@@ -119,7 +121,11 @@ scripts marked (not built) did not exist when this table was last updated.
      - medium
      - Every SRAM clock is gated with its chip enable, and the straps are sized
        for about 7 mW at each busy macro. Plan, section *Power plan*.
-     - The sign-off IR check at every level.
+     - The sign-off IR check at every level. It passes in the partitions'
+       deciding runs at 0.89% (``ldpc_dec``) and 0.95% (``llr_cond``) of the
+       supply against 1.5%, with the SRAM clocks gated, and the decoder draws
+       114.6 mW in all, 60.2 mW of it in its SRAMs (estimates on the
+       typical-only SRAM views).
    * - S1
      - An egress reset lost packets that had already moved into the
        asynchronous FIFO. A result lay wholly in the FIFO, and its reorder
@@ -168,8 +174,12 @@ scripts marked (not built) did not exist when this table was last updated.
      - The top's analysis loads each partition's M6 supply pins with the total
        power from that partition's own drop analysis, SRAM additions included,
        and the M7 straps are sized for that within 1.0%. Plan, section
-       *Power plan*. The flow step is not built yet.
-     - The sign-off IR check at the top, once the flow step exists.
+       *Power plan*.
+     - The sign-off IR check at the top, which loads each partition with the
+       power of its own sign-off run (550.3 mW for the block, 545.3 mW of it
+       in the partitions and SRAMs). It passed at 0.83% against 1.0% in the
+       top's first whole run (estimate, see the run record *First full
+       pass*).
    * - R1
      - With check messages of up to 127, a posterior saturated at 127 could
        lose its sign in Q = P - R. In the model, a long codeword with ten
