@@ -11,53 +11,77 @@ and the top `ibanda`, with 74 SRAM macros.
 
 ![The block: conditioner at the west, four decoders, the top's logic and reorder SRAMs at the east](runs/ibanda_block.png)
 
-**The design is not signed off.** No level has a whole sign-off run that ends
-in SIGNOFF PASS yet. What is open stands in `signoff/pending` and below.
+**Every level ends its whole sign-off run in SIGNOFF PASS** on the layouts
+built from commit 63653de: `ldpc_dec` and `llr_cond` with 27 checks each and
+the top `ibanda` with 29, in the functional and the shift mode (run records
+*First sign-off run of the decoder*, *First sign-off run of the conditioner*
+and *First full pass*). `signoff/pending` is empty.
+
+## RTL freeze
+
+The RTL is frozen at commit 1e73974: `rtl/`, `designs/` and `design.json` are
+unchanged from there through the commit that declares the freeze. The runs
+below were made on that RTL. A later change to the RTL needs a reason from a
+report, a review or a failing test, stated in its commit.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Timing of paths through
-the SRAMs rests on their typical-only views, so those figures are estimates.
+All figures come from the layouts built from commit 63653de, which later
+commits leave unchanged (they add records and documents only). Sign-off figures
+are from the deciding whole runs (`runs/signoff.csv`, run records in `runs/`).
+Timing of paths through the SRAMs, power and IR drop rest on the SRAMs'
+typical-only views, so those figures are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 740.7 ps met | +3.6 ps `ldpc_dec`, +0.2 ps `llr_cond`, +13.1 ps top on the flow's extraction; the conditioner's sign-off slack passes all 42 items (+26.0 ps, on an earlier layout) | clean CI run at 7bde97f; sign-off record of the conditioner |
-| placed timing | no worse than -37 ps | +10.1, +6.4 and +84.6 ps | clean CI run at 7bde97f |
-| hold at FF | met | +9.1, +16.7 and +1.0 ps | clean CI run at 7bde97f |
-| decoded throughput, short codes, 10 iterations | at least 2,228 Mbit/s | 2,543 Mbit/s | top bench `test=workload` through sign-off |
-| SLVT share | at most 25% a level | 22.0%, 24.0%, 2.9% | ECO record |
-| decoder utilization | 52% base, 56% with the final drop | 51.9% (56.1% with 8% more) | `make check-final` at a7b389a |
-| conditioner utilization | 62% | 38.3%: the outline is set by its 22 macro columns | `make check-final` at a7b389a |
+| core clock, setup at SS | 740.7 ps met | +20.1 ps `ldpc_dec`, +2.3 ps `llr_cond`, +27.4 ps top; +3.59 ps flat | sign-off runs; `make flat-timing` |
+| hold at FF | met | +8.9, +17.4 and +6.8 ps; +10.03 ps flat | sign-off runs; `make flat-timing` |
+| placed timing | no worse than -37 ps | -31.7, -5.3 and +80.1 ps | layout flow, `summary.txt` |
+| decoded throughput, short codes, 10 iterations | at least 2,228 Mbit/s | 2,543 Mbit/s | top bench `test=workload`, in every sign-off run |
+| SLVT share | at most 25% a level | 16.1%, 24.0%, 6.3% | `make check-final` |
+| decoder utilization | 52% base, 56% with the final drop | 51.8% (56.0% with 8% more cells) | `make check-final` |
+| conditioner utilization | 62% | 38.0%: the outline is set by its macro columns | `make check-final` |
 | channels between partitions | at most 12 um | 10.04 to 10.37 um | `make check-channels` |
-| outline | 5:1 strip | 1,178.9 x 233.3 um (5.05:1) | layout flow |
-| core clock at the partition clock pins | matched | 20.7 ps spread at SS | clean CI run at 7bde97f |
-| routing | no violation | 0 at every level, no overflow (router's check); the conditioner's sign-off DRC finds 628 M4 spacing markers | clean CI run; sign-off record |
-| scan chains | at most 1,500 flops, one clock | 12 x 1,266 at most (decoder), 10 x 739 at most (conditioner), 4 x 1,255 and 1 x 170 (top) | `make sim-checks` |
-| static IR drop | 1.5% a partition, 1.0% top | 0.86% in the conditioner (estimate: typical-only SRAM views); decoder and top not measured | sign-off record of the conditioner |
-| cells | about 290,000 | 318,000 synthesized (4 x 69,241 + 28,335 + 12,652) | first synthesis record |
+| outline | 5:1 strip | 1,178.928 x 233.28 um (0.275 mm2, 5.05:1) | layout flow |
+| core clock at the partition clock pins | matched at the registers | decoders within 2.7 ps of each other; `u_cond` 47 to 50 ps earlier, because its own tree is about 55 ps deeper | `build/ibanda/pnr/clock_skew.rpt`, flat timing |
+| routing | no violation | 0 at every level, no overflow, no antenna; sign-off DRC clean at every level | flow; sign-off runs |
+| static IR drop | 1.5% a partition, 1.0% top | 0.89%, 0.95%, 0.85% (estimates) | sign-off runs |
+| power on the workload | (reported) | 556.5 mW for the block, 114.6 mW a decoder, 80.6 mW the conditioner (estimates) | sign-off runs |
+| coverage | 90% of lines and branches | 100% and 99.1% (decoder), 100% and 99.3% (conditioner), 99.9% and 98.9% (top) | sign-off runs |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 and 18 (decoder), 29 and 18 (conditioner), 26 and 18 (top) | sign-off runs |
+| equivalence of each netlist with its RTL | proved | all three levels (45, 14 and 8 s) | `make equiv-LEVEL` |
+| scan chains | at most 1,500 flops, one clock | 12 x 1,266 at most (decoder), 10 x 787 at most (conditioner), 4 x 1,256 and 1 x 170 (top) | `make sim-checks` on the final layouts |
+| cells | about 290,000 | 316,317 synthesized over all levels (sign-off's count); 391,435 placed (4 x 83,032 + 39,984 + 19,323) with taps, fill, clock, hold and repair cells | sign-off `size` |
+
+The die is 1,178.928 x 233.28 um. The decoder's outline of 205.956 x 220.32 um
+is the one that 56% with the final drop gives (23,340 um2 of rows needed,
+23,350 um2 given). The conditioner's 227.232 x 220.32 um is set by its 22 macros
+in ten columns; at 62% its cells would need only 10,798 um2 of rows against
+17,641 um2. The derivation is in `flow/README.rst` (*Outlines*), the figures in
+the run record *First full pass*.
 
 ## Open items
 
-* Whole sign-off runs: only `llr_cond` has had one (run record *First sign-off
-  run of the conditioner*). It failed on 628 M4 spacing markers at a slot
-  macro's pin edge, one slew of 334 ps against 320 ps, and the record check.
-  The decoder and the top have had their bench, mutant, slack and electrical
-  checks only. Their decks, power and IR drop (with the partitions' own power
-  loading the top, finding S5), and flat timing across the levels were not run.
-* The decoder's netlist is not proved equal to its RTL: the proof ends without
-  a verdict (pending row `equiv-ldpc_dec`). The conditioner and the top are
-  proved.
-* Mutants at the top: see `signoff/pending`; the survivors and their reasons
-  are in `doc/verification.rst`.
+Nothing is open in `signoff/pending`. What was not checked or stays weak:
+
+* Power, IR drop and every timing path through an SRAM rest on the SRAMs'
+  typical-only views, so those figures are estimates.
+* The DRC deck runs on a draw of windows (a fifth of the die), as sign-off
+  chooses them. The kit has no LVS deck; sign-off traces the metal to the
+  cells' pins.
+* The top's mutant check could not try its survivors for equivalence, so six
+  survivors stand with the reasons in `doc/verification.rst`. Flat timing covers
+  the functional mode at SS and FF only.
+* The conditioner's transfer takes 743 cycles for a long codeword against the
+  planned 540, because gathering a column and sending it do not overlap. The
+  throughput target is met regardless.
+* The medium and long base matrices were typed in from a decoder configuration
+  table of the three codes and checked for size, degrees and encodability, not
+  yet against the specification's own tables (the codes note).
 * Clock gating is inferred only where a register bank has an enable and no
   synchronous reset, so the decoder has only its SRAM clock gates.
-* The conditioner's transfer takes 743 cycles for a long codeword against the
-  planned 540, because gathering a column and sending it do not overlap.
-* The medium and long base matrices were typed in from a decoder
-  configuration table of the three codes and checked for size, degrees and
-  encodability, not yet against the specification's own tables (the codes
-  note).
-* RTL freeze is not declared yet.
+* The GDS files carry the time they were written, so a rebuild gives new files
+  and each level's sign-off run must be repeated on them.
 
 ## Building
 
@@ -65,20 +89,26 @@ Everything is rebuilt from the committed files by `make`, into `build/`:
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI run: benches through sign-off, own tests, every level from synthesis through routing and GDS, the early sign-off checks, the layout and scan checks, and equivalence |
+| `make ci` | the CI run: benches with coverage through sign-off, own tests, every level from synthesis through detailed routing and GDS, flat timing, the early sign-off checks, the layout and scan checks, mutants and equivalence |
+| `make signoff` | every level to GDS, then a whole sign-off run of each level, flat timing and the project's own checks |
 | `make final-LEVEL` | one level through routing (`ldpc_dec`, `llr_cond`, then `ibanda`) |
 | `make signoff-LEVEL` | a whole sign-off run of one level |
+| `make flat-timing` | flat timing of the block at SS and FF |
 | `make lanes` | the decoder bench at 45 and 90 lanes |
-| `make sim-checks` | reset simulation, scan shift through every chain, flops off the chains |
+| `make sim-checks` | reset simulation, scan shift through every chain, flops off the chains, on the final layouts |
 
-CI runs `.ci/run`, which calls `make ci`. The project needs the sign-off
-command `signoff`, which judges every level from `signoff/NAME.toml`. The tools
-that synthesize, place and route, simulate and prove equivalence, their
-versions and which step each runs, are in `tools/README.rst`.
+CI runs `.ci/run`, which calls `make ci`. It fails on a router violation or
+negative slack at any level, and on any failed step, unless `signoff/pending`
+lists that step. The project needs the sign-off command `signoff`, which
+judges every level from `signoff/NAME.toml`; only its `SIGNOFF PASS` counts as
+signed off. The tools that synthesize, place and route, simulate and prove
+equivalence, their versions and which step each runs, are in
+`tools/README.rst`.
 
 ## Documents
 
 `doc/plan.rst` is the specification, `doc/interface.rst` what is seen at the
-ports and registers, and `doc/design_review.rst` the review table. The notes on
-the decoder, conditioner, top, codes, scan and verification are beside them,
-and `runs/` holds the run records and the table of runs.
+ports and registers, and `doc/design_review.rst` the review table with the test
+or run that covers each finding. The notes on the decoder, conditioner, top,
+codes, scan and verification are beside them, and `runs/` holds the run
+records and the table of runs.
