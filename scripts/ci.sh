@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs every CI step, each to its end, and fails if any step failed that signoff/pending does not list.
+# Runs every CI step, each to its end, and fails if any step failed that tb/pending does not list.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -78,9 +78,9 @@ after() {
   done
 }
 
-# A failed step whose name is a key of signoff/pending is open, not failed.
+# A failed step whose name is a key of tb/pending is open, not failed.
 pending() {
-  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+  grep -q "^$1[[:space:]]" tb/pending 2>/dev/null
 }
 
 # LANES
@@ -196,7 +196,7 @@ for name in "${steps[@]}"; do
   fi
   if pending "$name"; then
     open=$((open + 1))
-    echo "OPEN  $name  $timing  (listed in signoff/pending)"
+    echo "OPEN  $name  $timing  (listed in tb/pending)"
   else
     failed=$((failed + 1))
     failures+=("$name")
