@@ -144,8 +144,8 @@ Targets
    * - SLVT cells
      - at most 25% of the cells of each level
    * - utilization
-     - decoders 56% with the final drop (about 52% at the base), conditioner
-       62%
+     - a band for each partition, the decoder's with and without the final
+       drop (section *Utilization*)
    * - channels between partitions
      - at most 12 um wide
    * - static IR drop
@@ -315,10 +315,9 @@ south channel of 12.096 um. From west to east it holds ``u_cond``, ``u_dec0`` to
 ``u_dec3`` and the top's own region, with vertical channels of 10.0 to 10.4 um
 between them.
 
-Each outline is sized from the synthesized cells above. Utilization is
-standard-cell area over the row area outside the macro keep-outs, and the
-targets are 52% in a decoder at the base (56% with the final drop's 8% more
-cells) and 62% in the conditioner.
+Each outline is sized from the synthesized cells above for its utilization
+band (section *Utilization*), the decoder's with the final drop's 8% more
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +347,7 @@ cells) and 62% in the conditioner.
      - 48.6%
      - (no target)
 
-The decoder's outline is the one that 56% with the final drop gives. Clock
+The decoder's outline is the one that the drop's band gives. Clock
 gating then took 16% of the decoder's cells, which left it at 48.2% at the base
 and 51.9% with the drop. The final revision therefore redraws each decoder
 784 rows tall (205.956 x 211.68 um) on the same south edge inside the base's
@@ -357,10 +356,45 @@ The base keeps 816 rows, because in 784 rows its block missed flat timing at
 the ingress (run record *Decoder outline*). The
 conditioner's is set by its ten macro columns, which face each other across
 five shared channels. Its two-high macro stacks leave rows above and below
-them that hold 9,000 um2 at any width that fits the columns, so it stays under
-62% (run record *Conditioner floorplan*). The derivation of the outlines is in
-the layout flow note (*Layout flow*, section *Outlines*), and the figures come
-from the layouts of commit ead6fb8.
+them that hold 9,000 um2 at any width that fits the columns, so it stays below
+its band (run record *Conditioner floorplan*). The derivation of the outlines
+is in the layout flow note (*Layout flow*, section *Outlines*), and the figures
+come from the layouts of commit ead6fb8.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the standard-cell area over the row area outside the macro
+keep-outs. The standard cells are the logic, buffer and clock cells, the tie
+cells and the well taps. Fill, decap and macros do not count. The floorplan
+cuts the rows at each macro's halo, so the rows left are those outside the
+keep-outs.
+
+Each level has one band, ``utilization_band`` in its flow settings, and its
+final (routed) design must lie within it. The placed design is held to the
+band's ceiling alone, because the clock tree, hold repair and routing add cells
+after placement (3 to 5 points in the partitions' layouts so far). Our
+utilization and floorplan checks and the decoder's sign-off goals measure it
+this way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - band
+     - requirement
+   * - ``ldpc_dec``, base
+     - 50 to 54%
+     - about 52%
+   * - ``ldpc_dec``, final revision
+     - 54 to 58%
+     - 56% with the final drop
+   * - ``llr_cond``
+     - 60 to 64%
+     - 62%
+   * - ``ibanda``
+     - at most 62%
+     - (no target; a ceiling for placement)
 
 Strip outline
 ~~~~~~~~~~~~~
@@ -799,8 +833,8 @@ from the base revision on:
 
 * the beat and packet types on both chains and on the egress,
 * two statistics words per result in every reorder buffer,
-* room for 8% more cells in the decoders, whose outline is sized at 56% with
-  them, and in the top's region,
+* room for 8% more cells in the decoders, whose outline is sized for their
+  utilization band with them (section *Utilization*), and in the top's region,
 * the scan chains, sized for the drop's flop count.
 
 The block outline and every pin stay exactly where the base revision put them.

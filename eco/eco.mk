@@ -79,12 +79,10 @@ final-bench: final-src
 # LAYOUT
 FINAL_MAKE = $(MAKE) -C $(FINAL_SRC)
 # The changed levels, each with a sign-off run of its own, and those whose pins the final revision takes from
-# the base floorplan. The top's pins are the block's and stay exactly as in the base. The decoder is redrawn
-# 784 rows tall, so its pins are placed again: the chain pins at the same heights, the south pins by the pin
-# placer on the new floorplan. Held from the 816-row floorplan, scan_out[10] lay far from its chain's end
-# and missed its budget by 2.8 ps in the flow.
+# the base floorplan. The top's pins are the block's and stay exactly as in the base. The decoder keeps the
+# base decoder's outline, so it keeps its pins too, and the top's floorplan of the base stays valid.
 FINAL_LEVELS := ldpc_dec ibanda
-FINAL_HELD := ibanda
+FINAL_HELD := ldpc_dec ibanda
 FINAL_COND_FILES := llr_cond.lef llr_cond_slow.lib llr_cond_fast.lib llr_cond_typical.lib final.def final.gds
 
 .PHONY: final-flow final-base final-cond final-pins $(addprefix signoff-final-,$(FINAL_LEVELS))

@@ -180,23 +180,28 @@ gds: $(foreach level,$(LEVELS),gds-$(level))
 
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
-check-utilization: $(foreach level,$(LEVELS),$(call pnr_dir,$(level))/6_place.odb)
-	$(foreach level,$(LEVELS),$(PYTHON) scripts/check_utilization.py --level $(level) \
-	  --def $(call pnr_dir,$(level))/6_place.def $(foreach lef,$(ABSTRACT_LEFS_$(level)),--lef $(lef)) &&) true
+# UTILIZATION
+# Each level's utilization_band, as the plan defines it: the whole band on the final design, the band's
+# ceiling alone on the placed one. Every level is judged, and the run fails if any failed.
+utilization_runs = status=0; $(foreach level,$(2),$(PYTHON) scripts/check_utilization.py $(3) --level $(level) \
+	  --def $(call pnr_dir,$(level))/$(1).def $(foreach lef,$(ABSTRACT_LEFS_$(level)),--lef $(lef)) || status=1;) \
+	  exit $$status
 
-# The partitions' utilization targets, on the final designs
+check-utilization: $(foreach level,$(LEVELS),$(call pnr_dir,$(level))/6_place.odb)
+	$(call utilization_runs,6_place,$(LEVELS),--placed)
+
+# The partitions, whose bands are targets of the requirements, on the final designs
 BAND_LEVELS := ldpc_dec llr_cond
 .PHONY: check-utilization-band
 check-utilization-band: $(foreach level,$(BAND_LEVELS),$(call pnr_dir,$(level))/10_final.odb)
-	status=0; $(foreach level,$(BAND_LEVELS),$(PYTHON) scripts/check_utilization.py --band --level $(level) \
-	  --def $(call pnr_dir,$(level))/final.def || status=1;) exit $$status
+	$(call utilization_runs,final,$(BAND_LEVELS))
 
 # Utilization and threshold share again on the final designs
 check-final: $(foreach level,$(LEVELS),$(call pnr_dir,$(level))/10_final.odb)
-	$(foreach level,$(LEVELS),$(PYTHON) scripts/check_utilization.py --level $(level) \
-	  --def $(call pnr_dir,$(level))/final.def $(foreach lef,$(ABSTRACT_LEFS_$(level)),--lef $(lef)) &&) true
+	status=0; ( $(call utilization_runs,final,$(LEVELS)) ) || status=1; \
 	$(foreach level,$(LEVELS),$(PYTHON) scripts/check_slvt.py --level $(level) \
-	  --def $(call pnr_dir,$(level))/final.def $(foreach lef,$(ABSTRACT_LEFS_$(level)),--lef $(lef)) &&) true
+	  --def $(call pnr_dir,$(level))/final.def $(foreach lef,$(ABSTRACT_LEFS_$(level)),--lef $(lef)) || status=1;) \
+	exit $$status
 
 check-slvt: $(foreach level,$(LEVELS),$(call pnr_dir,$(level))/6_place.odb)
 	$(foreach level,$(LEVELS),$(PYTHON) scripts/check_slvt.py --level $(level) \

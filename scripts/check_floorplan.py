@@ -4,13 +4,14 @@ import fnmatch
 import sys
 
 import layout
-from check_utilization import utilization
+from check_utilization import band, judge, percent, utilization
 
 EDGE_TOLERANCE = 0.5
-# The specification's figures for each level: highest routing layer, chains and utilization
+# The specification's figures for each level: highest routing layer and chains. Utilization is judged
+# against the level's utilization_band, as check_utilization.py judges it.
 SPECIFIED = {
-    "ldpc_dec": {"max_routing_layer": "M6", "chains": 12, "utilization_target": 0.56},
-    "llr_cond": {"max_routing_layer": "M6", "chains": 10, "utilization_target": 0.62},
+    "ldpc_dec": {"max_routing_layer": "M6", "chains": 12},
+    "llr_cond": {"max_routing_layer": "M6", "chains": 10},
     "ibanda": {"max_routing_layer": "M7", "chains": 5},
 }
 MAX_CHAIN = 1500
@@ -32,9 +33,6 @@ def check_settings(level, settings, faults):
     specified = SPECIFIED[level]
     if layout.setting(settings, "max_routing_layer") != specified["max_routing_layer"]:
         faults.append(f"max_routing_layer is {settings['max_routing_layer']}, not {specified['max_routing_layer']}")
-    if "utilization_target" in specified and \
-            layout.setting(settings, "utilization_target", float) > specified["utilization_target"]:
-        faults.append(f"utilization_target {settings['utilization_target']} is over {specified['utilization_target']}")
     if layout.setting(settings, "max_chain_length", int) > MAX_CHAIN:
         faults.append(f"max_chain_length {settings['max_chain_length']} is over {MAX_CHAIN}")
     ports = layout.tcl_list(layout.setting(settings, "scan_ports"))
@@ -43,12 +41,14 @@ def check_settings(level, settings, faults):
         faults.append(f"the settings name {chains} chains, not {specified['chains']}")
 
 
+# The placed design, so the band's ceiling alone
 def check_utilization(design, settings, faults):
-    target = layout.setting(settings, "utilization_target", float)
+    low, high = band(settings)
     cells, rows = utilization(design)
-    print(f"  utilization {100 * cells / rows:.1f}% (at most {100 * target:.0f}%)")
-    if cells / rows > target:
-        faults.append(f"utilization {100 * cells / rows:.1f}% over {100 * target:.0f}%")
+    met, bound = judge(cells / rows, low, high, placed=True)
+    print(f"  utilization {100 * cells / rows:.1f}% ({bound})")
+    if not met:
+        faults.append(f"utilization {100 * cells / rows:.1f}% over the band's ceiling of {percent(high)}%")
 
 
 def check_keepouts(design, settings, faults):

@@ -65,3 +65,14 @@ reason = "The raw core reset reaches only the two flops of the decoder's reset s
 # POWER
 [power]
 workload = "test=workload"
+
+# UTILIZATION
+# As the plan defines it (Ibanda-LDPC plan, section Utilization), within the decoder's band at the base:
+# standard cells, tie cells and taps, fill and decap aside, over the 21,570.2 um2 of rows outside the macro
+# keep-outs of the 784-row outline (205.956 x 211.68 um). utilisation_pct counts those cells and the macros
+# over the core, so the macros come off.
+[[goal]]
+figure = "row_utilisation_pct"
+value = "(utilisation_pct / 100 * core_area_um2 - macro_area_um2) / 21570.2 * 100"
+min = 50
+max = 54

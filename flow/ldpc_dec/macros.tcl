@@ -1,6 +1,10 @@
 set macros [find_macros fakeram_256x128 $macro_groups]
 set column_x [macro_columns $edge_strip $die_width $macro_channel 3]
-set lower_y [snap_up [expr {($die_height - 2 * 84.0 - $macro_stack_gap) / 2.0}] 2.16]
+# The lower stacks start 25.92 um up, so the rows below them hold the edge registers of the hd chain,
+# whose pins run from 4.3 to 30.1 um. The band above the upper stacks is the narrower one. Centred in
+# 784 rows (21.6 um), the stacks pushed those registers away from their pins, and three hd inputs
+# missed setup by up to 28 ps after routing.
+set lower_y 25.92
 set upper_y [expr {$lower_y + 84.0 + $macro_stack_gap}]
 
 # MACRO COLUMNS

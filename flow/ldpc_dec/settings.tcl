@@ -1,13 +1,12 @@
 # FLOORPLAN
 set die_width 205.956               ;# 3814 sites of 0.054 um
-set die_height 220.32               ;# 816 rows of 0.27 um
+set die_height 211.68               ;# 784 rows of 0.27 um
 set edge_strip 6.48                 ;# west and east edge registers of the chains
 set macro_halo {2.0 2.0}            ;# x and y
 set macro_channel 8.64              ;# between macro columns, for pin escape and hold buffers
 set macro_stack_gap 4.32
 set macro_pin_clearance 6.0         ;# open space that every macro pin edge faces
-set utilization_target 0.56         ;# with the final drop
-set utilization_band {0.50 0.54}    ;# about 52% at the base, judged on the final design
+set utilization_band {0.50 0.54}    ;# about 52% at the base (plan, section Utilization)
 set pin_edges {
   cw_in_* west  hd_in_* west  cw_out_* east  hd_out_* east
   core_clk south  core_rst_n south  scan_* south  dec_id* south
@@ -55,3 +54,8 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30.0
 set hold_margin 10.0                ;# left for flat timing across the levels
 set setup_margin 20.0               ;# for what extraction adds after the estimates
+
+# ROUTED REPAIR
+# The chain inputs come within 0.1 ps of their budget in sign-off, whose reference for the port budget
+# lies up to 5.4 ps from the flow's, so the routed repair keeps 10 ps in hand.
+set eco_setup_margin 10.0
