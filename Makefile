@@ -6,6 +6,7 @@ include tools/simulation.mk
 include flow/flow.mk
 include scripts/flat/flat.mk
 include flow/handoff.mk
+include flow/release.mk
 include scripts/sim/sim.mk
 include tb/lanes.mk
 include scripts/codes.mk
@@ -33,30 +34,39 @@ $(addprefix early-,$(LEVELS)): early-%:
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/pnr/6_place.def -j 2 --out $(CI_OUT)/$*-early
 
 # ROUTED DESIGN
-# Router violations and negative slack fail, unless signoff/pending lists the step.
+# Router violations and negative slack fail, unless tb/pending lists the step.
 .PHONY: $(addprefix check-route-,$(LEVELS))
 $(addprefix check-route-,$(LEVELS)): check-route-%:
 	$(PYTHON) scripts/check_route.py --level $* --figures build/$*/pnr/10_final.figures
 
+# make signoff runs them with the release bars, which compare every figure with runs/signoff.csv. After a
+# change that moves the figures, a run with SIGNOFF_FLAGS=--record writes them first.
+SIGNOFF_FLAGS ?= --release
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
 # The whole sign-off: every level to GDS, ECO included, then one sign-off run at a time, because each takes
-# up to 24 GB, then the project's own checks. The final revision follows on the base conditioner, whose
-# run must come first. Every part runs to its end.
+# up to 24 GB, then the project's own checks. The release reference comes before the top's run, which starts
+# from it. The final revision follows on the base conditioner, whose run must come first, and its own checks
+# run in the patched copy. Every part runs to its end.
+FINAL_CHECKS := flat-timing sim-checks check-final check-utilization check-utilization-band check-clock-gating
+
 .PHONY: signoff
 signoff:
 	$(MAKE) final-ldpc_dec gds-ldpc_dec views-ldpc_dec final-llr_cond gds-llr_cond views-llr_cond
 	$(MAKE) final-ibanda gds-ibanda
 	status=0; \
-	for target in signoff-llr_cond signoff-ldpc_dec signoff-ibanda flat-timing sim-checks check-floorplan \
-	              check-utilization check-utilization-band check-slvt check-channels check-final \
-	              check-clock-gating; do \
+	for target in signoff-llr_cond signoff-ldpc_dec release-reference signoff-ibanda flat-timing sim-checks \
+	              check-floorplan check-utilization check-utilization-band check-slvt check-channels \
+	              check-final check-clock-gating; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	if $(MAKE) final-flow; then \
 	  for target in signoff-final-ldpc_dec signoff-final-ibanda; do \
 	    $(MAKE) $$target || status=1; \
+	  done; \
+	  for target in $(FINAL_CHECKS); do \
+	    $(FINAL_MAKE) $$target || status=1; \
 	  done; \
 	else \
 	  status=1; \

@@ -136,4 +136,4 @@ final-flow:
 # SIGN-OFF RUNS
 # Run from this tree, so that the lock is compared. The design files in build/final name the copy's sources.
 $(addprefix signoff-final-,$(FINAL_LEVELS)): signoff-final-%:
-	$(SIGNOFF) run signoff/$*_final.toml --out $(SIGNOFF_OUT)/$*_final
+	$(SIGNOFF) run signoff/$*_final.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*_final

@@ -118,3 +118,10 @@ reason = "FIFO words written on core_clk and read on egress_clk only at entries 
 # POWER
 [power]
 workload = "test=workload"
+
+# RELEASE 1.0
+# make release-reference builds the start from the release's own commit.
+[frozen]
+start = "build/release-1.0/src/build/ibanda/pnr/1_floorplan.def"
+keep = ["outline", "ports", "pins", "pin_order"]
+reason = "the chip's integration already holds the outline, pins and pin order of release 1.0, so the block must keep them exactly"

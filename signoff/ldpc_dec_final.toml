@@ -70,18 +70,17 @@ reason = "The raw core reset reaches only the two flops of the decoder's reset s
 workload = "test=workload"
 
 # BASE LAYOUT
-# The final decoder is 784 rows tall inside the base's 816, on the same south edge and at the same width
-# (run record *Decoder outline*). Its ports stay those of the base, scan ports included. The chain pins
-# keep their heights, and the south pins are placed again on the new floorplan.
+# The base decoder is drawn in the same 784-row outline, so the final decoder keeps its outline and pins.
 [frozen]
 start = "build/ldpc_dec/pnr/final.def"
-keep = ["ports"]
-reason = "the final RTL drop changes no port of the decoder; the top is laid out again on the final decoder, so the decoder's outline and pins may be redrawn inside the base's footprint, and only the block's own pins stay exactly those of the base"
+keep = ["outline", "ports", "pins", "pin_order"]
+reason = "the final RTL drop changes no port of the decoder, and the final top places it where the base decoder stands and wires it to the same pins, so its outline, pins and pin order stay exactly those of the base"
 
 # FINAL REVISION TARGETS
-# Utilization as the layout notes measure it: standard cells and taps over the 21,570.2 um2 of rows outside
-# the macro keep-outs of the final floorplan (205.956 x 211.68 um, 784 rows). The sign-off figure
-# utilisation_pct counts the macros too.
+# Utilization as the plan defines it (Ibanda-LDPC plan, section Utilization), within the decoder's band with
+# the final drop: standard cells, tie cells and taps, fill and decap aside, over the 21,570.2 um2 of rows
+# outside the macro keep-outs of the 784-row outline (205.956 x 211.68 um). utilisation_pct counts those
+# cells and the macros over the core, so the macros come off.
 [[goal]]
 figure = "row_utilisation_pct"
 value = "(utilisation_pct / 100 * core_area_um2 - macro_area_um2) / 21570.2 * 100"

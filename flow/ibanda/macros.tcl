@@ -31,7 +31,7 @@ if {$die_width - $region_x < $top_region_width - 0.5} {
 # VERTICAL CHANNELS
 # Only the chains cross them, as straight wires between facing pins, so the placer keeps its cells
 # out. The blockages are soft because the rows there keep their taps.
-set row_top [expr {$south_channel + [[[lindex $row 0] getMaster] getHeight] / double($dbu)}]
+set row_top [expr {$south_channel + $partition_row_height}]
 foreach left [lrange $partition_boxes 0 end-1] right [lrange $partition_boxes 1 end] {
   soft_blockage [lindex $left 1] $south_channel [lindex $right 0] $die_height
 }

@@ -1,15 +1,25 @@
-# INGRESS PINS
-# The same heights as u_cond's own ingress pins, so the wires across the west margin are straight.
-chain_pins west in0 {tvalid tlast tuser tready tdata} [expr {$south_channel + $in0_pin_bottom}] $pin_pitch
-chain_pins west in1 {tvalid tlast tready tdata} [expr {$south_channel + $in1_pin_bottom}] $pin_pitch
-
-# CLOCKS, RESETS AND SCAN
-# West edge of the south channel, on M4 and M6, since 131 pins need more than its 12 um of M4.
-set_io_pin_constraint -pin_names {core_clk egress_clk core_rst_n egress_rst_n scan_en scan_in* scan_out*} \
-  -region left:0-[expr {$south_channel - 0.2}]
-
-# EGRESS PINS
-set_io_pin_constraint -pin_names {eg_*} -region right:*
-# Pins on M6 must keep clear of the M6 strap pairs, which run to both edges.
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.096 \
-  {*}[strap_exclusions left 0 $south_channel 0.513 0.672] {*}[strap_exclusions right 0 $die_height 0.513 0.672]
+# BLOCK PINS
+# Chip integration holds the block's pins of release 1.0, so every pin is placed from the table written
+# from that floorplan, shape for shape. The table keeps the rules that first placed them: ingress, clocks,
+# resets and scan on the west edge, the egress on the east edge, clear of the supply straps.
+source [file join [file dirname [info script]] block_pins.tcl]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set scale [expr {double([$block getDbUnitsPerMicron]) / $block_pin_units}]
+foreach entry $block_pins {
+  lassign $entry name layer x0 y0 x1 y1 status
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pin $name of the table is not a port of the block"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x0 * $scale)}] [expr {round($y0 * $scale)}] \
+    [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}]
+  $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+    error "no pin in the table for port [$bterm getName]"
+  }
+}
+puts "block pins placed from the table: [llength $block_pins]"

@@ -4,13 +4,14 @@ set die_height 233.28               ;# 864 rows of 0.27 um
 set west_margin 4.32                ;# ingress wires from the ports to u_cond
 set south_channel 12.096            ;# the top's routing, pipeline registers and clock trunk
 set partition_channel 10.0
+set partition_row_height 220.32      ;# the partitions stand in it, each as tall as it needs
 set top_region_width 73.0
 set edge_strip 6.48                 ;# egress registers
 set macro_halo {2.0 2.0}            ;# x and y, around SRAMs and partitions
 set macro_channel 10.368            ;# shared by both reorder columns
 set macro_stack_gap 4.32
 set macro_pin_clearance 6.0         ;# open space that every macro pin edge faces
-set utilization_target 0.62
+set utilization_band {0.00 0.62}    ;# no target, a ceiling for placement (plan, section Utilization)
 set pin_edges {
   in0_* west  in1_* west  core_clk west  egress_clk west  core_rst_n west  egress_rst_n west
   scan_* west  eg_* east
