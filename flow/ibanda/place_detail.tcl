@@ -22,3 +22,19 @@ foreach port [get_ports -quiet [all_inputs -no_clocks]] {
   incr moved
 }
 puts "port buffers moved next to their ports: $moved"
+
+# INGRESS HOLD
+# Hold on the ingress streams is repaired in u_cond alone, whose input budget already covers this level's
+# port buffer, wire and clock. The port buffers and their nets to u_cond are kept as they are from here
+# on, so that the hold repairs of this level do not pad the same paths a second time.
+set kept 0
+foreach port [get_ports -filter {direction == input} {in0_* in1_*}] {
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+  if {[llength $buffer] != 1 || ![string match BUF* [get_property $buffer ref_name]]} {
+    error "[get_full_name $port] does not drive a single buffer"
+  }
+  set_dont_touch $buffer
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  incr kept
+}
+puts "ingress port buffers kept: $kept"

@@ -199,6 +199,80 @@ puts $file [format "%-53s %21.1f" spread [expr {[tcl::mathfunc::max {*}$lates] -
 close $file
 
 report_clock_latency -clock core_clk -scenes $corner -digits 1 >> $report
+
+# CLOCK AT THE REGISTERS
+# The port budgets count from the mean arrival of every rising-edge register of core_clk, midway between
+# early and late. The registers at the ends of the ingress port paths are compared with that mean, and
+# each partition's insertion delay is its registers' mean arrival less the arrival at its clock pin.
+proc register_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc spread {values} {
+  set sorted [lsort -real $values]
+  list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted 0] [lindex $sorted end]
+}
+
+set ingress_inputs [get_ports -quiet -filter {direction == input} {in0_* in1_*}]
+set port_registers {}
+if {[llength $ingress_inputs]} {
+  foreach endpoint [get_fanout -from $ingress_inputs -endpoints_only -flat] {
+    dict set port_registers [get_full_name [get_cells -of_objects $endpoint]] 1
+  }
+}
+set arrivals {}
+set port_arrivals {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro]} {
+    continue
+  }
+  set time [register_arrival $pin $corner]
+  if {$time eq ""} {
+    continue
+  }
+  set name [get_full_name $cell]
+  set level top
+  dict for {instance master} $partitions {
+    if {[string match $instance/* $name]} {
+      set level $instance
+    }
+  }
+  dict lappend arrivals $level $time
+  dict lappend arrivals all $time
+  if {[dict exists $port_registers $name]} {
+    lappend port_arrivals $time
+  }
+}
+if {![dict exists $arrivals all]} {
+  error "no register of core_clk has an arrival at the $corner corner"
+}
+lassign [spread [dict get $arrivals all]] block_mean
+set file [open $report a]
+puts $file ""
+puts $file "core_clk at the registers, $corner corner (midway between early and late)"
+puts $file [format "%-8s %8s %10s %10s %10s %16s" level registers "mean (ps)" "min (ps)" "max (ps)" "insertion (ps)"]
+dict for {level times} $arrivals {
+  lassign [spread $times] mean low high
+  set insertion ""
+  if {[dict exists $results latency $level]} {
+    set insertion [format %.1f [expr {$mean - [tcl::mathop::+ {*}[dict get $results latency $level]] / 2.0}]]
+    dict set results insertion $level $insertion
+  }
+  puts $file [format "%-8s %8d %10.1f %10.1f %10.1f %16s" $level [llength $times] $mean $low $high $insertion]
+}
+if {[llength $port_arrivals]} {
+  lassign [spread $port_arrivals] mean low high
+  dict set results port_skew [format "%.1f %.1f %.1f" [expr {$mean - $block_mean}] [expr {$low - $block_mean}] \
+    [expr {$high - $block_mean}]]
+  puts $file [format "ingress port registers: %d, mean %.1f ps (%+.1f from the block mean), %+.1f to %+.1f" \
+    [llength $port_arrivals] $mean [expr {$mean - $block_mean}] [expr {$low - $block_mean}] [expr {$high - $block_mean}]]
+}
+close $file
 report_clock_skew -clock core_clk -scenes $corner -digits 1 >> $report
 
 # PATHS
@@ -227,6 +301,14 @@ foreach side [list $binding $other] {
 }
 dict for {instance times} [dict get $results latency] {
   puts $file "clock_${instance} [format "%.1f %.1f" {*}$times] ps"
+}
+if {[dict exists $results insertion]} {
+  dict for {instance insertion} [dict get $results insertion] {
+    puts $file "insertion_${instance} $insertion ps"
+  }
+}
+if {[dict exists $results port_skew]} {
+  puts $file "ingress_register_offset [dict get $results port_skew] ps"
 }
 puts $file "unannotated_drivers [expr {[llength $unannotated] + $partial}]"
 puts $file "result [expr {[llength $failures] ? "FAIL: [join $failures {, }]" : "PASS"}]"
