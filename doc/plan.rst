@@ -516,8 +516,59 @@ latencies of ``llr_cond`` and ``ldpc_dec``, which matters only on the first hop
 The last hop, ``u_dec3`` into the top's own logic, is trimmed the same way.
 
 The skew between partition clock pins is checked by our own skew report, and
-every hop at FF by our own flat timing script across the levels. Both are
-planned scripts.
+every hop at FF by our own flat timing script across the levels.
+
+Target latencies
+~~~~~~~~~~~~~~~~
+
+Every register of ``core_clk`` should see the same latency L from the clock
+port, midway between its early and late arrival. A partition p adds its own
+insertion delay I(p), the mean latency of its registers behind its clock pin,
+so the top's tree must reach that pin at L - I(p), at both corners. The tree
+builder reads I(p) from each partition's timing views (its shortest and longest
+clock tree paths) and balances the partition pins against the top's own
+registers in that way. No partition pin gets a latency of its own in the
+constraints.
+
+The port budgets count from the mean arrival of all the block's registers, and
+the ingress registers of ``u_cond`` are the registers at the block's ports in
+the functional mode. They are held within 15 ps of that mean at both corners,
+which is 2% of the period and half of the spread of the registers inside one
+partition. The flat timing script reports I(p) for every partition and the
+offset of the ingress registers from the mean. On the layouts of release 1.0
+and on the 784-row decoders (run record *Flat timing of the block*, section
+*Clock at the registers*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - release 1.0, SS / FF
+     - 784-row decoders, SS / FF
+   * - L, mean of all registers
+     - 755.8 / 479.6
+     - 722.6 / 462.8
+   * - I(``u_cond``)
+     - 288.4 / 179.7
+     - 289.5 / 180.4
+   * - I(``u_dec0`` to ``u_dec3``)
+     - 269.8 to 270.9 / 168.5 to 168.9
+     - 290.5 to 292.3 / 181.3 to 182.8
+   * - ingress registers less L, mean
+     - -4.8 / +3.6
+     - -6.9 / +1.2
+   * - ingress registers less L, range
+     - -12.9 to +1.8 / -1.3 to +7.8
+     - -15.0 to -0.3 / -3.7 to +5.4
+
+The conditioner's pin is therefore clocked ahead of a decoder's by the
+difference of their insertion delays, 17.6 ps at SS in release 1.0 and none on
+the 784-row decoders, whose own trees grew to the conditioner's depth. An
+ingress register that is clocked at L still loses about 0.1 L to the 5% derates
+between the launch reference and the capture clock (about 72 ps at SS and
+46 ps at FF), because a port path earns no credit for the part of the tree that
+it shares with the registers. That loss, and not a skew of the conditioner's
+clock, is what the ingress budget below covers.
 
 Partition port budgets
 ----------------------
@@ -616,8 +667,13 @@ in the conditioner for two reasons:
   no cells.
 
 The second point rests on the conditioner's repair margin. A smaller margin
-needs a lower minimum. The next layout of both levels decides whether the top
-is left without ingress hold cells.
+needs a lower minimum. On the layouts of 9e3fada the top still found some pins
+under its own margin and padded them again, which took the flat setup of the
+ingress to +5.20 ps and, on the 784-row decoders, to -11.55 ps. The top's flow
+therefore keeps the ingress port buffers and their nets to ``u_cond`` out of its
+repairs from placement on. With the hold repaired in the conditioner alone, the
+flat ingress reaches +31.9 ps of setup at SS and +11.4 ps of hold at FF on the
+784-row decoders (run record *Flat timing of the block*).
 
 Power plan
 ----------

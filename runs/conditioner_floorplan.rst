@@ -106,3 +106,108 @@ The block's strip shrank by the same 32.4 um (three steps of the partitions'
 same decoders the top then routed with no violation at +29.88 ps setup and
 +3.23 ps hold. Its worst hold paths are the stream 0 ingress wires into
 ``u_cond``.
+
+Shorter outlines
+----------------
+
+The three floorplans above changed only the width. The conditioner need not be
+as tall as the decoders: the block's ingress pins stay where they are, and the
+top bends the wires to ``u_cond``'s own pins across the west margin and the
+channel to ``u_dec0``. For 62% of the final cells (about 6,640 um2) the rows
+must come to about 10,700 um2, which at 194.832 um wide is 764 rows
+(206.28 um) with the stacks centred. That takes 14 um out of the two bands.
+
+Six floorplans of 764 rows were judged at placement and global route on the
+netlist of release 1.0 (23 December 2026, 18:20 to 19:20 UTC, four threads,
+eight for detailed routing). Every one has 10,734 um2 of rows. The ingress pins
+take three M4 tracks a pin in the band beside their history macro, and the
+chain pins start at 109.44 um, unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - what it changed
+     - utilization
+     - global route
+     - result
+   * - 4: bands of 17.28 and 16.68 um
+     - height alone
+     - 55.9% placed, 61.3% at global route
+     - 16.8% of the area over 100%, 134% at (176.7, 112.9); -31.5 ps
+     - routed with no violation at -40.1 ps, then -164.0 ps after the routed
+       repair
+   * - 5: registers held by their pins
+     - the ``cw_out_*`` registers in a region of the east strip above 107.4 um
+     - not routed
+     - GRT-0116, 38.2% over 100%, 225% at (182.4, 108.3)
+     - failed
+   * - 6: engine band above
+     - lower stacks at 10.8 um, a band of 23.16 um above the upper stacks
+     - not routed
+     - 24.3% over 100%, 141% at (173.3, 85.5); -145.0 ps, TNS -7,346 ps
+     - stopped
+   * - 7: pins the whole edge
+     - chain pins every 0.384 um from 7.68 um, registers held in the whole
+       east strip
+     - not routed
+     - 16.8% over 100%; -110.7 ps, TNS -8,373 ps
+     - stopped
+   * - 8: tighter outputs in placement
+     - the ``cw_out_*`` budget at 594 ps while placing, 444 ps after
+     - 62.3% at global route
+     - 18.9% over 100%; -41.3 ps, TNS -2,030 ps
+     - stopped
+   * - 9: chain budget moved
+     - ``cw_out_*`` at 300 ps outside throughout, as the hop into
+       ``u_dec0``'s edge register allows
+     - 57.5% placed
+     - GRT-0116, 2,226 nets across the east area below 100.3 um against
+       1,937 tracks
+     - failed
+
+Floorplan 4 is the one that routed. Its routed timing missed on 39 endpoints,
+all of them ``cw_out_*`` outputs::
+
+    found_setup_wns_ps -40.07  found_setup_tns_ps -225.73  (9_eco)
+    -163.99 slack (VIOLATED)  cw_out_data[198] (output port)
+
+The placer had put the chain registers next to the transfer engine, on average
+84.9 um and at most 191.8 um from their pins (71.0 um in the 816-row layout). The
+engine's column buffer and rotator fill the east halves of both bands, and the
+registers follow them. The routed repair then inserted 549 buffers and resized
+1,441 cells on those output nets, whose new wires went round the crowded east
+strip, and the slack fell from -40 ps to -164 ps in two rounds.
+
+Each later floorplan attacked that cause and met another limit:
+
+* Held beside their pins (5), the registers pulled the engine's 2,665 nets
+  across the lower end of the east strip, which has 2,119 tracks.
+* With one tall band above the stacks (6), about 700 engine cells stayed in the
+  lower band, next to the lower slot macros, and the paths between the two
+  halves missed by 145 ps.
+* With the pins spread over the whole edge (7) the registers stayed in the
+  strip but not beside their pins, and 1,906 register inputs missed by up to
+  162 ps.
+* Tightening the outputs while placing (8) brought the registers to 32.1 um of
+  their pins on average, but 2,405 register inputs then missed by up to 222 ps
+  before repair.
+* Moving 144 ps of the chain hop to the conditioner (9) changed the timing-driven
+  placement enough that the lower east area overflowed again (the GRT-1285
+  report names the same area as in 5).
+
+In every floorplan the tightest area is the east end, between 85 and 113 um in
+height. The transfer engine needs both bands at their 816-row height, because
+its inputs arrive from the four pair channels along their whole height and its
+outputs must reach the chain registers within the 296 ps that the output budget
+leaves. At 764 rows it fits only as floorplan 4, which routes but cannot meet
+the output budget. The conditioner therefore keeps floorplan 2 (49.3%), and the
+miss stays in ``tb/pending`` with floorplan 4's 61.3% as the best figure.
+
+.. image:: llr_cond_764_rows.png
+
+The picture is floorplan 8 after global routing: the engine fills both bands
+and the east strip.
+
+Floorplans 4 to 9 were built in a scratch copy of the tree and are not
+reproduced by any make target. Pictures were kept of floorplan 8 only.

@@ -308,3 +308,108 @@ against -10.4 ps at 20 ps, so a smaller margin trades the top's padding for
 the conditioner's setup rather than removing it. A fix needs the ingress registers clocked at the mean
 arrival at both corners, which the clock tree step does not yet give. The miss
 is listed in the README.
+
+Clock at the registers
+----------------------
+
+The ingress misses above were read as a skew of the conditioner's clock: its
+clock pin gets ``core_clk`` about 50 ps before the decoders', and the path
+reports show its ingress registers clocked about 115 ps before the reference
+register. ``make flat-timing`` now prints each partition's insertion delay and
+the offset of the ingress registers from the mean arrival of all the block's
+registers, each midway between early and late, as the port budgets count them.
+We ran the new script on the layouts of release 1.0 (before) and on the
+784-row decoders with the top's new ingress rule (after), at 19:00 UTC on
+23 December 2026.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - before, SS
+     - before, FF
+     - after, SS
+     - after, FF
+   * - mean of all 73,707 registers
+     - 755.8
+     - 479.6
+     - 722.6
+     - 462.8
+   * - insertion delay, ``u_cond``
+     - 288.4
+     - 179.7
+     - 289.5
+     - 180.4
+   * - insertion delay, ``u_dec0`` to ``u_dec3``
+     - 269.8 to 270.9
+     - 168.5 to 168.9
+     - 290.5 to 292.3
+     - 181.3 to 182.8
+   * - ``u_cond`` clock pin, early / late
+     - 438.2 / 500.2
+     - 284.4 / 324.4
+     - 404.0 / 461.6
+     - 265.6 / 303.3
+   * - ingress registers less the mean, mean
+     - -4.8
+     - +3.6
+     - -6.9
+     - +1.2
+   * - ingress registers less the mean, range
+     - -12.9 to +1.8
+     - -1.3 to +7.8
+     - -15.0 to -0.3
+     - -3.7 to +5.4
+
+The top's tree already balances the partitions against their insertion delays
+at both corners, and the ingress registers sit at the block's mean within
+15 ps. The 115 ps is the late arrival of the reference register (its mean plus
+5% derate) against the early arrival of the capture register (its mean less
+5%), about 0.1 of the latency at each corner. No tree can remove it, because a
+port path earns no credit for the clock path that it shares with the
+registers. What made it bind was the hold padding. The conditioner padded for
+its budget, and the top padded the same pins again: on the 784-row decoders
+the worst path carried an ``HB1xp67`` port buffer and an ``HB2xp67`` in ``u_cond``
+and missed by 11.55 ps.
+
+The top now keeps its 197 ingress port buffers and their nets to ``u_cond`` out
+of every hold repair, and the conditioner alone pads these paths, as its budget
+assumes (plan, section *Ingress budget*). Flat timing of the ingress paths, with
+the worst bit of each check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layouts
+     - setup at SS
+     - hold at FF
+   * - release 1.0 (816-row decoders)
+     - +5.20 ps, ``in0_tdata[15]``
+     - met (+9.81 ps worst path, inside ``u_dec2``)
+   * - 784-row decoders, both levels padding (record *Decoder outline*)
+     - -11.55 ps, ``in0_tdata[32]``
+     - not recorded
+   * - base, 784-row decoders, the conditioner padding alone
+     - +31.92 ps, ``in0_tdata[9]``
+     - +11.41 ps, ``in0_tdata[59]``
+   * - final revision, the same
+     - +25.30 ps, ``in0_tdata[14]``
+     - +19.34 ps, ``in0_tdata[59]``
+
+Excerpt of the base's worst ingress path at SS (the top's port buffer, then
+``u_cond``'s own input buffer and six hold cells)::
+
+     769.98 ^ u_dec0/u_ctrl.bank_history[9]$_SDFF_PP0_/CLK   (reference register)
+    1069.98 v input external delay
+    1110.28 v input2904/Y (BUFx2_ASAP7_75t_L)
+    1133.24 v u_cond/input16368/Y (BUFx3_ASAP7_75t_SL)
+    1340.10 v u_cond/u_ingress0.edge_data[9]$_DFF_P_/D
+    1411.71 ^ u_cond/u_ingress0.edge_data[9]$_DFF_P_/CLK
+               31.92   slack (MET)
+
+The whole flat runs passed in both modes at both corners in both revisions.
+In the base the worst setup path moved inside ``u_dec0`` (+12.45 ps) and the
+worst hold path stayed inside a decoder (+10.43 ps); in the final revision they
+are +13.76 ps inside ``u_dec3`` and +10.01 ps. ``make flat-timing`` now also gives the worst
+ingress path of each check in its summaries (``ingress_setup_slack`` and
+``ingress_hold_slack``).

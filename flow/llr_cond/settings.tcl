@@ -7,8 +7,7 @@ set macro_channel 4.752             ;# shared by two facing pin edges
 set macro_stack_gap 4.32
 set macro_pin_clearance 4.8         ;# open space that every macro pin edge faces
 set east_strip_min 4.32             ;# cw_out_* registers next to their pins
-set utilization_target 0.62
-set utilization_band {0.60 0.64}    ;# judged on the final design
+set utilization_band {0.60 0.64}    ;# 62% (plan, section Utilization)
 set pin_edges {
   in0_* west  in1_* west  cw_out_* east
   core_clk south  core_rst_n south  scan_* south  grant_* south  credit_return south

@@ -135,6 +135,21 @@ foreach side [list $binding $other] {
   dict set results $side [check_figures $side $corner]
 }
 
+# INGRESS PATHS
+# The block's input budget binds on the ingress streams, so their worst paths are given on their own.
+set ingress_paths [get_ports -quiet -filter {direction == input} {in0_* in1_*}]
+if {[llength $ingress_paths]} {
+  foreach side [list $binding $other] {
+    set worst [lindex [find_timing_paths -from $ingress_paths -path_delay $side -scenes $corner -sort_by_slack \
+      -group_path_count 1] 0]
+    if {$worst eq ""} {
+      error "no $side path from the ingress ports at the $corner corner"
+    }
+    dict set results ingress $side [format "%.2f ps %s" [get_property $worst slack] \
+      [get_full_name [get_property $worst startpoint]]]
+  }
+}
+
 # After a search that returns many paths, the points of a path found later can not be read. The failing
 # endpoints are therefore counted once every worst path has been read.
 foreach side [list $binding $other] {
@@ -301,6 +316,11 @@ foreach side [list $binding $other] {
 }
 dict for {instance times} [dict get $results latency] {
   puts $file "clock_${instance} [format "%.1f %.1f" {*}$times] ps"
+}
+if {[dict exists $results ingress]} {
+  dict for {side text} [dict get $results ingress] {
+    puts $file "ingress_[dict get $check_name $side]_slack $text"
+  }
 }
 if {[dict exists $results insertion]} {
   dict for {instance insertion} [dict get $results insertion] {
