@@ -28,35 +28,36 @@ ibanda_final,synth_cells,12677
 ibanda_final,timed_endpoints,27907
 ibanda_final,wire_length_um,290595
 ldpc_dec,bench_throughput_mbps,2543
-ldpc_dec,cell_area_um2,10950.6
-ldpc_dec,core_area_um2,45376.2
-ldpc_dec,die_area_um2,45376.2
+ldpc_dec,cell_area_um2,10969.3
+ldpc_dec,core_area_um2,43596.8
+ldpc_dec,die_area_um2,43596.8
 ldpc_dec,excepted_endpoints,8
 ldpc_dec,exceptions,4
-ldpc_dec,hold_slack_ns,0.009069
+ldpc_dec,hold_slack_ns,0.010023
 ldpc_dec,max_delays_ns,10.7407
 ldpc_dec,period_ns,0.7407
-ldpc_dec,power_mw,93.9551
-ldpc_dec,setup_slack_ns,0.021577
+ldpc_dec,power_mw,93.6285
+ldpc_dec,row_utilisation_pct,52.2878
+ldpc_dec,setup_slack_ns,0.019693
 ldpc_dec,synth_cells,58053
 ldpc_dec,timed_endpoints,65280
-ldpc_dec,wire_length_um,996306
+ldpc_dec,wire_length_um,980405
 ldpc_dec_final,bench_throughput_mbps,2541
-ldpc_dec_final,cell_area_um2,11809.3
+ldpc_dec_final,cell_area_um2,11772.4
 ldpc_dec_final,core_area_um2,43596.8
 ldpc_dec_final,die_area_um2,43596.8
 ldpc_dec_final,excepted_endpoints,8
 ldpc_dec_final,exceptions,4
 ldpc_dec_final,flops_per_chain,1334.5
-ldpc_dec_final,hold_slack_ns,0.009788
+ldpc_dec_final,hold_slack_ns,0.006609
 ldpc_dec_final,max_delays_ns,10.7407
 ldpc_dec_final,period_ns,0.7407
-ldpc_dec_final,power_mw,97.1115
-ldpc_dec_final,row_utilisation_pct,56.1818
-ldpc_dec_final,setup_slack_ns,0.008604
+ldpc_dec_final,power_mw,97.4153
+ldpc_dec_final,row_utilisation_pct,56.0111
+ldpc_dec_final,setup_slack_ns,0.021783
 ldpc_dec_final,synth_cells,62476
 ldpc_dec_final,timed_endpoints,68880
-ldpc_dec_final,wire_length_um,1.14209e+06
+ldpc_dec_final,wire_length_um,1.13738e+06
 llr_cond,bench_throughput_mbps,2543
 llr_cond,cell_area_um2,6391.13
 llr_cond,core_area_um2,42925.4
