@@ -313,7 +313,8 @@ Partition row
 One row of partitions, 220.32 um tall (816 rows of 0.27 um), sits above a
 south channel of 12.096 um. From west to east it holds ``u_cond``, ``u_dec0`` to
 ``u_dec3`` and the top's own region, with vertical channels of 10.0 to 10.4 um
-between them.
+between them. Each partition stands on the south channel and may be shorter
+than the row. The top's rows above a shorter partition stay empty.
 
 Each outline is sized from the synthesized cells above for its utilization
 band (section *Utilization*), the decoder's with the final drop's 8% more
@@ -327,39 +328,42 @@ cells.
      - ``llr_cond``
      - top region
    * - cells, synthesized
-     - 69,068
-     - 28,347
-     - 12,661
-   * - cell area, final layout
-     - 12,102 um2
-     - 6,549 um2
+     - 58,053
+     - 28,249
+     - 12,513
+   * - standard cells, final layout (utilization check)
+     - 11,279 um2
+     - 6,643 um2
      - 3,242 um2
    * - macros
      - 16,854 um2
      - 26,685 um2
      - 5,618 um2
    * - outline
-     - 205.956 x 220.32 um
-     - 194.832 x 220.32 um
+     - 205.956 x 211.68 um (784 rows)
+     - 194.832 x 220.32 um (816 rows)
      - 73 um wide
    * - utilization, final layout
-     - 51.8% (56.0% with 8% more cells)
-     - 48.6%
+     - 52.3% (56.2% with the final drop)
+     - 49.3%
      - (no target)
 
-The decoder's outline is the one that the drop's band gives. Clock
-gating then took 16% of the decoder's cells, which left it at 48.2% at the base
-and 51.9% with the drop. The final revision therefore redraws each decoder
-784 rows tall (205.956 x 211.68 um) on the same south edge inside the base's
-footprint, and reaches 56.0% with the drop.
-The base keeps 816 rows, because in 784 rows its block missed flat timing at
-the ingress (run record *Decoder outline*). The
-conditioner's is set by its ten macro columns, which face each other across
-five shared channels. Its two-high macro stacks leave rows above and below
-them that hold 9,000 um2 at any width that fits the columns, so it stays below
-its band (run record *Conditioner floorplan*). The derivation of the outlines
-is in the layout flow note (*Layout flow*, section *Outlines*), and the figures
-come from the layouts of commit ead6fb8.
+The decoder was first drawn 816 rows tall for 56% with the final drop. Clock
+gating then took 16% of its cells, which left it at 48.2% at the base, so both
+revisions now draw it 784 rows tall on the same south edge, with the lower
+macro stacks where they were and the 32 rows taken from the band above the
+upper stacks (run record *Decoder outline*). In 784 rows the block first missed
+flat timing at the ingress, until the top stopped padding the ingress a second
+time (run record *Flat timing of the block*).
+
+The conditioner's width is set by its ten macro columns, which face each other
+across five shared channels, and its height by the transfer engine, which fills
+the east halves of the bands above and below the two-high macro stacks. Six
+outlines of 764 rows, which 62% needs, either failed global routing in the
+east area or left the chain registers too far from their pins for the output
+budget, so the conditioner keeps 816 rows and stays below its band (run record
+*Conditioner floorplan*). The derivation of the outlines is in the layout flow
+note (*Layout flow*, section *Outlines*).
 
 Utilization
 ~~~~~~~~~~~
