@@ -124,3 +124,31 @@ outlines, two failed the decoder's own timing (195.156 um wide; 784 rows with
 the stacks centred) and one the block's flat timing (784 rows). The next step
 is the one that the flat record names: clock the conditioner's ingress
 registers at the mean arrival at both corners.
+
+The base in 784 rows
+--------------------
+
+The ingress miss above came from hold padding at two levels, not from the
+clock (run record *Flat timing of the block*, section *Clock at the
+registers*). Once the top kept its ingress port buffers out of hold repair,
+the base took the 784-row outline too (23 December 2026, four threads, eight
+for detailed routing). The decoder's own flow gave the same figures as the row
+above, +12.30 ps and +10.43 ps at 52.3%, and the block's flat timing passed in
+both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - base block, decoders in 784 rows
+     - figure
+   * - top, final WNS / hold (flow)
+     - +20.81 / +11.11 ps
+   * - flat setup at SS, worst path
+     - +12.45 ps, inside ``u_dec0``
+   * - flat ingress setup at SS / hold at FF
+     - +31.92 / +11.41 ps
+   * - flat hold at FF, worst path
+     - +10.43 ps, inside ``u_dec0``
+
+The decoder's 48.2% at the base is no longer an open item. The final revision
+now holds the base decoder's pins instead of placing its south pins anew.
