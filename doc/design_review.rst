@@ -5,7 +5,8 @@ The plan was reviewed against the requirements in three readings: ordinary
 operation, limits and mode changes, and budgets. Findings D1 to D9 came from
 that review, and S1 to S5 from a second reading of the reset and power rules.
 R1 was found in a run of the reference model after the plan was fixed, and it
-changed the decoder's arithmetic. Every row is fixed in the specification,
+changed the decoder's arithmetic. G1 to G3 came from a reading of the floorplan
+and clock changes of release 1.1, against the same requirements. Every row is fixed in the specification,
 which is the plan (*Ibanda-LDPC plan*) together with the interface note
 (*Ibanda-LDPC interface*).
 
@@ -287,3 +288,30 @@ fail on a fault put into a copy of the patched RTL by hand.
      - low
      - The wording is "accepted before or during the reset".
      - ``test=core_reset``, third reset.
+   * - G1
+     - The top's pin placer chose the clock, reset, scan and egress pins from
+       the partitions' views. With the 784-row decoder's view, 167 of the
+       block's 463 pins moved against release 1.0, whose pins chip
+       integration already holds.
+     - high
+     - The top places every pin from a table written from release 1.0's
+       floorplan. Plan, section *Floorplan*, and the layout flow note.
+     - The frozen check of the top's sign-off run against the floorplan that
+       ``make release-reference`` rebuilds from release 1.0.
+   * - G2
+     - Both levels repaired hold on the ingress. The top padded pins that the
+       conditioner had already padded for the top's path, and on the 784-row
+       decoders the flat ingress setup at SS fell to -11.55 ps.
+     - high
+     - The top keeps its ingress port buffers and their nets out of every hold
+       repair. Plan, section *Ingress budget*.
+     - ``make flat-timing``, which gives the worst ingress setup and hold.
+   * - G3
+     - A conditioner of 764 rows, which 62% needs, leaves its chain registers
+       next to the transfer engine, up to 192 um from their pins, against an
+       output budget of 296 ps inside the partition.
+     - medium
+     - None that routes. The conditioner keeps 816 rows, below its band.
+     - Run record *Conditioner floorplan*, section *Shorter outlines*, and
+       ``make check-utilization-band``, listed as open.
+

@@ -307,6 +307,12 @@ Ethernet switch cluster to the south. Neither connects to it, so the long edges
 carry no signal pin. Ingress, scan, clocks and resets enter on the west edge,
 and the egress leaves on the east edge. Data flows west to east.
 
+Chip integration holds the block's outline and pins of release 1.0, so every
+later layout keeps them exactly. The top places its pins from a table written
+from that release's floorplan, and sign-off compares the outline, pins and pin
+order with the floorplan that ``make release-reference`` rebuilds from the
+release's commit.
+
 Partition row
 ~~~~~~~~~~~~~
 
