@@ -1,32 +1,32 @@
 name,figure,value
 ibanda,bench_throughput_mbps,2543
-ibanda,cell_area_um2,3247.84
+ibanda,cell_area_um2,3196.3
 ibanda,core_area_um2,267462
 ibanda,die_area_um2,267462
 ibanda,excepted_endpoints,766
 ibanda,exceptions,10
-ibanda,hold_slack_ns,0.010152
+ibanda,hold_slack_ns,0.01064
 ibanda,max_delays_ns,53.7035
 ibanda,period_ns,0.7407
-ibanda,power_mw,471.536
-ibanda,setup_slack_ns,0.015612
-ibanda,synth_cells,12513
+ibanda,power_mw,470.317
+ibanda,setup_slack_ns,0.014755
+ibanda,synth_cells,12537
 ibanda,timed_endpoints,27755
-ibanda,wire_length_um,287531
+ibanda,wire_length_um,286105
 ibanda_final,bench_throughput_mbps,2541
-ibanda_final,cell_area_um2,3218.51
+ibanda_final,cell_area_um2,3263.85
 ibanda_final,core_area_um2,267462
 ibanda_final,die_area_um2,267462
 ibanda_final,excepted_endpoints,766
 ibanda_final,exceptions,10
-ibanda_final,hold_slack_ns,0.011128
+ibanda_final,hold_slack_ns,0.010905
 ibanda_final,max_delays_ns,53.7035
 ibanda_final,period_ns,0.7407
 ibanda_final,power_mw,484.15
-ibanda_final,setup_slack_ns,0.006878
-ibanda_final,synth_cells,12677
+ibanda_final,setup_slack_ns,0.028614
+ibanda_final,synth_cells,12585
 ibanda_final,timed_endpoints,27907
-ibanda_final,wire_length_um,290595
+ibanda_final,wire_length_um,291279
 ldpc_dec,bench_throughput_mbps,2543
 ldpc_dec,cell_area_um2,10969.3
 ldpc_dec,core_area_um2,43596.8
