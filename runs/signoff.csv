@@ -22,7 +22,7 @@ ibanda_final,exceptions,10
 ibanda_final,hold_slack_ns,0.010905
 ibanda_final,max_delays_ns,53.7035
 ibanda_final,period_ns,0.7407
-ibanda_final,power_mw,484.15
+ibanda_final,power_mw,485.728
 ibanda_final,setup_slack_ns,0.028614
 ibanda_final,synth_cells,12585
 ibanda_final,timed_endpoints,27907
