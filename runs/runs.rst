@@ -741,6 +741,86 @@ name the commit that followed them.
      - 
      - 
      - 
+   * - release 1.1, clean clone, ``make signoff``
+     - ea70d9c
+     - ``llr_cond``
+     - SIGNOFF PASS, 28 checks
+     - +15.9
+     - 0
+     - +7.5
+     -
+     - 0
+     - 6,391
+   * - release 1.1, clean clone, ``make signoff``
+     - ea70d9c
+     - ``ldpc_dec``
+     - SIGNOFF PASS, 28 checks
+     - +19.7
+     - 0
+     - +10.0
+     -
+     - 0
+     - 10,969
+   * - release 1.1, clean clone, ``make signoff``
+     - ea70d9c
+     - ``ibanda``
+     - SIGNOFF PASS, 30 checks
+     - +14.8
+     - 0
+     - +10.6
+     -
+     - 0
+     - 3,196
+   * - release 1.1, clean clone, flat timing, base
+     - ea70d9c
+     - all levels
+     - flat, SS / FF
+     - +12.45 (ingress +31.92)
+     - 0
+     - +10.43 (ingress +11.41)
+     -
+     -
+     -
+   * - release 1.1, clean clone, ``make signoff``
+     - ea70d9c
+     - ``ldpc_dec``, final
+     - SIGNOFF PASS, 29 checks
+     - +21.8
+     - 0
+     - +6.6
+     -
+     - 0
+     - 11,772
+   * - release 1.1, clean clone, ``make signoff``
+     - ea70d9c
+     - ``ibanda``, final
+     - SIGNOFF PASS, 30 checks
+     - +28.6
+     - 0
+     - +10.9
+     -
+     - 0
+     - 3,264
+   * - release 1.1, clean clone, flat timing, final
+     - ea70d9c
+     - all levels
+     - flat, SS / FF
+     - +13.76 (ingress +25.30)
+     - 0
+     - +10.01 (ingress +19.34)
+     -
+     -
+     -
+   * - release 1.1, CI in a clean clone, 27 min 43 s, 29.8 GB at most
+     - ea70d9c
+     - all levels, both revisions
+     - 37 steps passed, 2 open (check-utilization-band, check-final)
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
