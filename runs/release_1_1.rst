@@ -15,8 +15,10 @@ the base and in the final revision's patched copy. At most 43.6 GB of
 memory were in use on the machine (sampled every 30 s).
 
 The figures in ``runs/signoff.csv`` came from sign-off runs of the same
-layouts on the machine before, whose logs went with it. The release bars of
-every run below held them within 2%, and most were equal.
+layouts on the machine before, whose logs went with it. Every one of them
+equals the figure of the run below to the six digits that the file keeps
+(compared from each run's ``report.json``), so the file stands as the record
+of these runs and was not written again.
 
 Layouts
 -------
