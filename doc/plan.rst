@@ -226,6 +226,70 @@ Conditioner
 The pipeline, the hazard rule of the pilot read-modify-write and the chain
 priority are in the conditioner note (*Conditioner micro-architecture*).
 
+Chain output stage
+~~~~~~~~~~~~~~~~~~
+
+The codeword chain leaves ``u_cond`` through two registers. The chain register
+merges the notices, responses, forwarded beats and the transfer engine's beats
+by the fixed priority of the conditioner note, as the single output register
+did up to release 1.1. The output register below it copies the chain register
+every cycle and drives the ``cw_out_*`` ports. Both reset synchronously, so
+every ``cw_out_*`` port is 0 in each cycle of a reset as before, and every
+partition output still comes straight from a register.
+
+We add the stage because no floorplan of 764 rows could hold one register
+beside both the engine and its pin (run record *Conditioner floorplan*,
+section *Shorter outlines*). Floorplan 4 routed with no violation at 61.3%,
+but its chain registers sat on average 84.9 um and at most 191.8 um from their
+pins, next to the engine's column buffer and rotator. The path from such a
+register to its pin has only the 296.3 ps that the output budget leaves, and
+it missed by 40.1 ps, and by 164.0 ps after the routed repair. Held beside
+their pins instead (floorplan 5), the registers pulled the engine's 2,665 nets
+into the lower east strip, which has 2,119 tracks.
+
+With the stage, the two limits fall on different registers.
+
+* The chain register stays free and follows the engine. Its path to the
+  output register gets the whole cycle: 740.7 ps less 22 ps of uncertainty,
+  the 5% derates, clock-to-output and setup leave about 560 ps at SS for at
+  most 192 um of buffered wire, which took about 300 ps in floorplan 4.
+* The output registers are held in a region of the east strip beside their
+  pins. Only their own 497 nets, one from each chain register, cross into that
+  region, against the 2,665 engine nets that floorplan 5 pulled there. From the
+  output register to the pin is clock-to-output, the port buffer and a few
+  micrometres of wire, well inside 296.3 ps.
+
+The stage costs 497 flops (``valid``, ``type``, ``dest``, ``addr``, ``last``
+and 480 data bits) with their reset gates, about 225 um2 as scan flops at RVT,
+or 2.1 points of the 10,734 um2 of rows of a 764-row outline. Floorplan 4 came
+to 61.3% at global route, so the stage brings the conditioner to about 63.4%
+there, inside its band of 60 to 64%. The routed repair that floorplan 4 needed
+on its output nets (549 buffers) should no longer be needed.
+
+Every beat on the chain leaves one cycle later. The effect on the rest of the
+block is as follows.
+
+* Transfer. A codeword still takes the same cycles from header to last
+  sub-block (743 for a long codeword), one cycle later after its grant.
+* Throughput. The loop from a slot-ready notice through the top's grant to the
+  header grows by one cycle, once a codeword. The shortest decoder occupancy,
+  2,348 cycles for a short codeword, grows by at most 0.05%, so the block keeps
+  at least 2,228 Mbit/s on every code.
+* Read credits. A response reaches the top one cycle later and its credit
+  returns one cycle later. The 8 credits still bound the reads in flight, so
+  the top's response queue of 8 entries cannot overflow. Reads are only
+  slower.
+* Decoders. ``u_dec0`` captures ``cw_in_*`` at its edge register as before.
+  The hop keeps its budgets, and no decoder sees a change in the order or
+  spacing of beats.
+* Scan. The 497 flops join the conditioner's ten chains, which stay under
+  their 1,500-flop limit.
+
+If the stage does not close the conditioner in its band, the next design
+narrows what crosses into the east strip instead: each slot pair registers the
+128 bits it selects inside its own channel, so that fewer of the engine's
+inputs funnel through the area between 85 and 113 um.
+
 Top
 ---
 
