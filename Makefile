@@ -77,7 +77,7 @@ signoff:
 # A run passes when BENCH PASS is its last verdict and no BENCH FAIL came before it.
 bench_verdict = grep -E '^BENCH (PASS|FAIL)' $(1) | sort -u | tr '\n' ' ' | grep -qx 'BENCH PASS '
 
-.PHONY: model-test top-logic-test
+.PHONY: model-test top-logic-test cond-reset-test
 model-test:
 	mkdir -p build/model
 	$(SIM) $(SIM_OPTIONS) -f tests/model/model_tb.f --top model_tb > build/model/run.log 2>&1
@@ -91,6 +91,13 @@ top-logic-test:
 	$(SIM) $(SIM_OPTIONS) --timescale 1ps/1ps -f tests/top_logic/egress_fifo_tb.f --top egress_fifo_tb \
 	  > build/top_logic/fifo.log 2>&1
 	$(call bench_verdict,build/top_logic/fifo.log)
+
+# The conditioner's chain outputs read 0 through every reset, with beats on the chain when it falls
+cond-reset-test:
+	mkdir -p build/cond_reset
+	$(SIM) $(SIM_OPTIONS) --timescale 1ps/1ps -f tests/cond_reset/cond_reset_tb.f --top cond_reset_tb \
+	  > build/cond_reset/run.log 2>&1
+	grep -qx 'RESET CHECK PASS' build/cond_reset/run.log
 
 # CI
 .PHONY: ci

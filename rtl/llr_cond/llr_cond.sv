@@ -483,6 +483,13 @@ module llr_cond #(
   // Fixed priority: slot-ready notices, responses, forwarded configuration, then the transfer engine,
   // which alone can wait without holding up a stream for long.
 
+  logic               chain_valid;
+  logic [2:0]         chain_type;
+  logic [2:0]         chain_dest;
+  logic [8:0]         chain_addr;
+  logic               chain_last;
+  logic [LANES*8-1:0] chain_data;
+
   assign notice_pop = notice_valid;
   assign response_accept = response_valid & !notice_valid;
   assign forward_accept = forward_valid & !notice_valid & !response_valid;
@@ -490,40 +497,71 @@ module llr_cond #(
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      chain_valid <= 1'b0;
+      chain_type <= '0;
+      chain_dest <= '0;
+      chain_addr <= '0;
+      chain_last <= 1'b0;
+      chain_data <= '0;
+    end else if (notice_valid) begin
+      chain_valid <= 1'b1;
+      chain_type <= 3'd5;
+      chain_dest <= 3'd4;
+      chain_addr <= '0;
+      chain_last <= 1'b0;
+      chain_data <= (LANES*8)'(notice_data);
+    end else if (response_valid) begin
+      chain_valid <= 1'b1;
+      chain_type <= 3'd4;
+      chain_dest <= 3'd4;
+      chain_addr <= '0;
+      chain_last <= 1'b0;
+      chain_data <= (LANES*8)'(response_data);
+    end else if (forward_valid) begin
+      chain_valid <= 1'b1;
+      chain_type <= {2'b01, forward_read};
+      chain_dest <= forward_dest;
+      chain_addr <= forward_addr;
+      chain_last <= 1'b0;
+      chain_data <= (LANES*8)'(forward_data);
+    end else begin
+      chain_valid <= transfer_valid;
+      chain_type <= transfer_valid ? transfer_type : 3'd0;
+      chain_dest <= transfer_valid ? transfer_dest : 3'd0;
+      chain_addr <= transfer_valid ? transfer_addr : 9'd0;
+      chain_last <= transfer_last;
+      chain_data <= transfer_valid ? transfer_data : '0;
+    end
+  end
+
+  // OUTPUT REGISTER
+  // A copy of the chain register that the layout keeps beside the cw_out_* pins, so that the wire from
+  // the transfer engine gets a whole cycle. Its clock stops while both registers hold an idle cycle,
+  // whose fields are all 0, and opens in reset.
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (core_clk),
+    .enable      (chain_valid || cw_out_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
       cw_out_valid <= 1'b0;
       cw_out_type <= '0;
       cw_out_dest <= '0;
       cw_out_addr <= '0;
       cw_out_last <= 1'b0;
       cw_out_data <= '0;
-    end else if (notice_valid) begin
-      cw_out_valid <= 1'b1;
-      cw_out_type <= 3'd5;
-      cw_out_dest <= 3'd4;
-      cw_out_addr <= '0;
-      cw_out_last <= 1'b0;
-      cw_out_data <= (LANES*8)'(notice_data);
-    end else if (response_valid) begin
-      cw_out_valid <= 1'b1;
-      cw_out_type <= 3'd4;
-      cw_out_dest <= 3'd4;
-      cw_out_addr <= '0;
-      cw_out_last <= 1'b0;
-      cw_out_data <= (LANES*8)'(response_data);
-    end else if (forward_valid) begin
-      cw_out_valid <= 1'b1;
-      cw_out_type <= {2'b01, forward_read};
-      cw_out_dest <= forward_dest;
-      cw_out_addr <= forward_addr;
-      cw_out_last <= 1'b0;
-      cw_out_data <= (LANES*8)'(forward_data);
     end else begin
-      cw_out_valid <= transfer_valid;
-      cw_out_type <= transfer_valid ? transfer_type : 3'd0;
-      cw_out_dest <= transfer_valid ? transfer_dest : 3'd0;
-      cw_out_addr <= transfer_valid ? transfer_addr : 9'd0;
-      cw_out_last <= transfer_last;
-      cw_out_data <= transfer_valid ? transfer_data : '0;
+      cw_out_valid <= chain_valid;
+      cw_out_type <= chain_type;
+      cw_out_dest <= chain_dest;
+      cw_out_addr <= chain_addr;
+      cw_out_last <= chain_last;
+      cw_out_data <= chain_data;
     end
   end
 
