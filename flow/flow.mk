@@ -41,10 +41,11 @@ PARTITION_GDS_ibanda = $(foreach part,$(PARTITIONS),$(call pnr_dir,$(part))/fina
 CLOCK_SKEW_ibanda = $(call pnr_dir,ibanda)/clock_skew.rpt
 
 # PIN_DEF_<level> names the DEF of an earlier layout whose pins the floorplan keeps, in place of the
-# level's pin script. Left unset, it adds nothing to the stage checksums.
+# level's pin script. FLOORPLAN_<level> names one of the outlines in the level's floorplans.tcl. Left
+# unset, either adds nothing to the stage checksums.
 stage_env = LEVEL=$(1) RESULTS=$(abspath $(call pnr_dir,$(1))) NETLIST=$(abspath $(NETLIST_$(1))) \
   SDC=$(abspath $(SDC_$(1))) ABSTRACT_LEFS="$(ABSTRACT_LEFS_$(1))" ABSTRACT_LIBS="$(ABSTRACT_LIBS_$(1))" \
-  ROUTE_THREADS=$(ROUTE_THREADS)$(if $(PIN_DEF_$(1)), PIN_DEF=$(PIN_DEF_$(1)))
+  ROUTE_THREADS=$(ROUTE_THREADS)$(if $(PIN_DEF_$(1)), PIN_DEF=$(PIN_DEF_$(1)))$(if $(FLOORPLAN_$(1)), FLOORPLAN=$(FLOORPLAN_$(1)))
 
 # The level's SDC and the files that it sources
 constraint_files = $(SDC_$(1)) $(wildcard constraints/$(1).sdc constraints/partition_ports.sdc)
@@ -81,7 +82,7 @@ $(eval $(call stage_rules,$(1),9_eco,$(call pnr_dir,$(1))/9_route.odb,$(call pnr
 $(eval $(call stage_rules,$(1),9_eco2,$(call pnr_dir,$(1))/9_eco.odb,$(call pnr_dir,$(1))/9_eco.sum $(call constraint_files,$(1))))
 $(eval $(call stage_rules,$(1),10_final,$(call pnr_dir,$(1))/9_eco2.odb,$(call pnr_dir,$(1))/9_eco2.sum))
 
-.PHONY: pnr-$(1) floorplan-$(1) place-$(1) route-$(1) final-$(1) gds-$(1) check-floorplan-$(1) check-gds-repeat-$(1)
+.PHONY: pnr-$(1) floorplan-$(1) place-$(1) route-$(1) final-$(1) gds-$(1) check-floorplan-$(1) check-gds-repeat-$(1) congestion-map-$(1)
 floorplan-$(1): $(call pnr_dir,$(1))/2_pdn.odb
 place-$(1): $(call pnr_dir,$(1))/6_place.odb
 pnr-$(1): place-$(1) $(call pnr_dir,$(1))/6_place_timing.rpt runs/$(1)_placed.png
@@ -129,10 +130,22 @@ runs/$(1)_placed.png: $(call pnr_dir,$(1))/6_place.odb $(FLOW_DIR)/picture.tcl
 	  ABSTRACT_LEFS="$(ABSTRACT_LEFS_$(1))" $(PICTURE) $(FLOW_DIR)/picture.tcl > $(call pnr_dir,$(1))/picture.log 2>&1 \
 	  || (tail -20 $(call pnr_dir,$(1))/picture.log; exit 1)
 
+# CONGESTION MAP
+# The cells before global routing and the gcells that its first routes overflowed, which the report keeps
+# also when the stage fails
+congestion-map-$(1): $(call pnr_dir,$(1))/7_cts.odb
+	$(PYTHON) scripts/congestion_map.py --def $(call pnr_dir,$(1))/7_cts.def \
+	  --congestion $(call pnr_dir,$(1))/8_grt_congestion.rpt $(foreach lef,$(MAP_LEFS) $(ABSTRACT_LEFS_$(1)),--lef $(lef)) \
+	  $(foreach mark,$(MAP_MARKS_$(1)),--mark '$(mark)') --out $(call pnr_dir,$(1))/congestion.png
+
 check-floorplan-$(1): $(call pnr_dir,$(1))/6_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(call pnr_dir,$(1))/6_place.def \
 	  $(foreach lef,$(ABSTRACT_LEFS_$(1)),--lef $(lef))
 endef
+
+MAP_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_256x32.lef)
+MAP_MARKS_llr_cond := u_transfer.* chain_* cw_out_*
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

@@ -1,6 +1,10 @@
 set big [find_macros fakeram_256x128 [dict filter $macro_groups key history slot]]
 set small [find_macros fakeram7_256x32 [dict filter $macro_groups key map profile]]
-set lower_y [snap_up [expr {($die_height - 2 * 84.0 - $macro_stack_gap) / 2.0}] 2.16]
+if {$stack_bottom > 0} {
+  set lower_y $stack_bottom
+} else {
+  set lower_y [snap_up [expr {($die_height - 2 * 84.0 - $macro_stack_gap) / 2.0}] 2.16]
+}
 set upper_y [expr {$lower_y + 84.0 + $macro_stack_gap}]
 
 # HISTORY AND TABLE COLUMNS
@@ -16,7 +20,7 @@ place_macro -macro_name [$history1 getName] -location [list $history_x $lower_y]
 set table_x [snap_up [expr {$history_x + 16.72 + $macro_channel}] 0.432]
 lassign [dict get $small map] map0 map1
 lassign [dict get $small profile] profile0 profile1
-set step [expr {42.0 + $macro_stack_gap / 2.0}]
+set step [expr {42.0 + $table_gap / 2.0}]
 set table_y [list \
   $profile0 [expr {$upper_y + $step}] $map0 $upper_y \
   $map1 [expr {$lower_y + 84.0 - 42.0}] $profile1 [expr {$lower_y + 84.0 - 42.0 - $step}]]
@@ -50,6 +54,24 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # chain pins meet the channel to u_dec0.
 if {$die_width - $x < $east_strip_min} {
   error "the east strip is [expr {$die_width - $x}] um wide, under $east_strip_min"
+}
+
+# OUTPUT REGISTERS
+# The region holds the cw_out_* registers beside their pins, from where each output has its whole budget
+# for the port buffer and the wire. The chain registers that feed them stay free to follow the engine.
+if {$output_region_width > 0} {
+  set outputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {cw_out_*} [plain_name $inst]] && [regexp {^DFF} [[$inst getMaster] getName]]} {
+      lappend outputs $inst
+    }
+  }
+  if {[llength $outputs] != 497} {
+    error "expected 497 cw_out_* registers, found [llength $outputs]"
+  }
+  set region_top [expr {$cw_pin_bottom + 497 * $pin_pitch + 1.08}]
+  add_region output_registers [expr {$die_width - $output_region_width}] [expr {$cw_pin_bottom - 1.08}] \
+    $die_width $region_top $outputs
 }
 
 foreach group [concat [dict values $big] [dict values $small]] {

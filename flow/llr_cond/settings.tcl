@@ -5,8 +5,16 @@ set west_margin 0.864               ;# the ingress pins stand above and below th
 set macro_halo {1.08 0.54}          ;# x and y
 set macro_channel 4.752             ;# shared by two facing pin edges
 set macro_stack_gap 4.32
+set table_gap 4.32                   ;# between the two 256x32 macros of a stream
+set stack_bottom 0.0                 ;# the lower stacks' height, or centred between the bands if 0
 set macro_pin_clearance 4.8         ;# open space that every macro pin edge faces
 set east_strip_min 4.32             ;# cw_out_* registers next to their pins
+set ingress_pin_pitch $pin_pitch
+set in0_pin_edge west
+set in0_pin_end 0.0                  ;# the east end of the in0_* pins on the north edge
+set in1_pin_edge west
+set in1_pin_end 0.0                  ;# the east end of the in1_* pins on the south edge
+set output_region_width 0.0         ;# a region for the cw_out_* registers beside their pins, if wider than 0
 set utilization_band {0.60 0.64}    ;# 62% (plan, section Utilization)
 set pin_edges {
   in0_* west  in1_* west  cw_out_* east
@@ -56,3 +64,15 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30.0
 set hold_margin 20.0                ;# left for flat timing across the levels and for extraction, which took 16 ps from the ingress ports at FF
 set setup_margin 20.0               ;# for what extraction adds after the estimates
+
+# OUTLINES
+# A named outline of floorplans.tcl replaces the settings that it lists
+if {[info exists ::env(FLOORPLAN)]} {
+  source $flow_dir/$level/floorplans.tcl
+  if {![dict exists $floorplans $::env(FLOORPLAN)]} {
+    error "$level has no floorplan $::env(FLOORPLAN)"
+  }
+  dict for {name value} [dict get $floorplans $::env(FLOORPLAN)] {
+    set $name $value
+  }
+}
