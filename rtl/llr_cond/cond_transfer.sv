@@ -100,6 +100,7 @@ module cond_transfer
   logic [9:0]  words;
   logic [5:0]  column;
   logic [13:0] start;                         // first codeword bit of the column
+  logic [13:2] start_group;
   logic [7:0]  row;
   logic [7:0]  first_row;
   logic [7:0]  last_row;
@@ -139,6 +140,15 @@ module cond_transfer
     endcase
   end
 
+  // Every code's Z is a multiple of four, so a column starts on a group of four LLRs and the rotator
+  // moves whole groups
+  for (genvar c = 0; c < NUM_CODES; c++) begin : g_group_check
+    if (CODE_Z[c] % 4 != 0) begin : g_fail
+      $error("code %0d: Z = %0d is not a multiple of four", c, CODE_Z[c]);
+    end
+  end
+
+  assign start = {start_group, 2'b00};
   assign grant_pop = (state == IDLE) & (grant_count != 3'd0);
   assign column_end = (sub == code_fold - 5'd1);
   assign codeword_end = column_end & (column == code_cols - 6'd1);
@@ -175,7 +185,7 @@ module cond_transfer
 
     if (next_column) begin
       column <= (state == HEADER) ? 6'd0 : column + 6'd1;
-      start <= next_start;
+      start_group <= next_start[13:2];
       row <= next_start[13:6];
       first_row <= next_start[13:6];
       last_row <= next_end[13:6];

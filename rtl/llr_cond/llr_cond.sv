@@ -495,15 +495,11 @@ module llr_cond #(
   assign forward_accept = forward_valid & !notice_valid & !response_valid;
   assign transfer_accept = transfer_valid & !notice_valid & !response_valid & !forward_valid;
 
+  // The chain register has no reset of its own. The synchronized reset is low for at least two edges,
+  // every source is idle from the first of them, so this register holds an idle cycle from the second,
+  // and the output register, which does reset, covers the first.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      chain_valid <= 1'b0;
-      chain_type <= '0;
-      chain_dest <= '0;
-      chain_addr <= '0;
-      chain_last <= 1'b0;
-      chain_data <= '0;
-    end else if (notice_valid) begin
+    if (notice_valid) begin
       chain_valid <= 1'b1;
       chain_type <= 3'd5;
       chain_dest <= 3'd4;
