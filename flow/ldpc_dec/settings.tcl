@@ -21,6 +21,7 @@ set macro_groups {
 set grid_script grid_partition.tcl
 set supply_pin_layer M6
 set strap_pitch 5.4
+set m5_strap_pitch 2.7              ;# twice the M6 pairs, so that the rails beside each macro halo have a strap
 
 # ROUTING
 set min_routing_layer M2

@@ -31,6 +31,7 @@ set macro_groups {
 set grid_script grid_partition.tcl
 set supply_pin_layer M6
 set strap_pitch 5.4
+set m5_strap_pitch $strap_pitch
 
 # ROUTING
 set min_routing_layer M2
