@@ -27,13 +27,16 @@ Clocks, resets and modes
 In the ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is 1. In the
 ``func`` mode ``scan_en`` is 0.
 
-``core_rst_n`` and ``egress_rst_n`` are active low and asynchronous. Every level
-synchronizes each reset it uses with its own synchronizer, whose two flops alone
-assert asynchronously. All other registers that hold state reset synchronously
-from the synchronizer output, and data registers that a valid bit qualifies
-carry no reset. While ``scan_en`` is 1 the synchronizer output is held
-inactive. A synchronizer releases its output at the second rising edge at
-which its reset input is 1, or at the third if the input rises within the
+``core_rst_n`` and ``egress_rst_n`` are active low and asynchronous. Every
+level synchronizes each reset it uses with its own synchronizer, whose two
+flops alone assert asynchronously. All other registers that hold state reset
+synchronously from the synchronizer output, and data registers that a valid bit
+qualifies carry no reset. While ``scan_en`` is 1 the synchronizer output is
+held inactive. ``core_rst_n`` must stay low for at least 8 rising edges of a
+running ``core_clk``, so that the top's channel pipeline to ``u_cond`` (four
+stages, which take the reset one after another) is empty before the conditioner
+leaves its reset. A synchronizer releases its output at the second rising edge
+at which its reset input is 1, or at the third if the input rises within the
 setup and hold window of an edge, so a partition takes chain beats from the
 third rising edge of ``core_clk`` at which ``core_rst_n`` is 1. Levels leave
 reset on their own cycles, so no protocol between levels assumes that its two
