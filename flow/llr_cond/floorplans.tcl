@@ -59,4 +59,36 @@ set floorplans {
     cw_pin_bottom 109.44
     output_region_width 4.32
   }
+  rows764_channel {
+    die_height 206.28
+    stack_bottom 4.32
+    macro_stack_gap 25.92
+    in0_pin_edge north
+    in0_pin_end 60.0
+    in1_pin_edge south
+    in1_pin_end 55.0
+    cw_pin_bottom 109.44
+  }
+  rows764_channel_held {
+    die_height 206.28
+    stack_bottom 4.32
+    macro_stack_gap 25.92
+    in0_pin_edge north
+    in0_pin_end 60.0
+    in1_pin_edge south
+    in1_pin_end 55.0
+    cw_pin_bottom 109.44
+    output_region_width 4.32
+  }
+  rows764_channel_low {
+    die_height 206.28
+    stack_bottom 4.32
+    macro_stack_gap 21.6
+    in0_pin_edge north
+    in0_pin_end 60.0
+    in1_pin_edge south
+    in1_pin_end 55.0
+    cw_pin_bottom 109.44
+    output_region_width 4.32
+  }
 }
