@@ -26,13 +26,16 @@ puts "port buffers moved next to their ports: $moved"
 # INGRESS HOLD
 # Hold on the ingress streams is repaired in u_cond alone, whose input budget already covers this level's
 # port buffer, wire and clock. The port buffers and their nets to u_cond are kept as they are from here
-# on, so that the hold repairs of this level do not pad the same paths a second time.
+# on, so that the hold repairs of this level do not pad the same paths a second time. Setup repair sizes
+# them on placement's estimates, so each is first set to the size that drives its wire to u_cond's north
+# or south pins.
 set kept 0
 foreach port [get_ports -filter {direction == input} {in0_* in1_*}] {
   set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
   if {[llength $buffer] != 1 || ![string match BUF* [get_property $buffer ref_name]]} {
     error "[get_full_name $port] does not drive a single buffer"
   }
+  replace_cell $buffer $ingress_port_buffer
   set_dont_touch $buffer
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
   incr kept

@@ -54,6 +54,7 @@ set max_wire_length 200.0           ;# repeaters on the long wires of the south 
 set slvt_cap 0.24                   ;# under the 25% limit, for repair after the clock tree
 set slvt_slack_margin 20.0
 set port_buffer BUFx4f_ASAP7_75t_L
+set ingress_port_buffer BUFx6f_ASAP7_75t_L  ;# wires of up to 70 um to u_cond's north and south pins
 
 # CLOCK TREE
 set clock_root_cell BUFx16f_ASAP7_75t_L
