@@ -57,6 +57,46 @@ set in1_pin_bottom 4.32
 
 source $flow_dir/$level/settings.tcl
 
+# PIN-EDGE STRAPS
+# Left edges of the M5 strap pairs that the level adds beside its SRAMs' pin edges. The rails there end
+# at the halo, and where the nearest pair of the regular pitch over the rows is more than the level's
+# pin_edge_gap from that end, one pair stands 0.4 um outside the halo. The floorplan keeps its pins clear of them
+# and the grid draws them.
+proc pin_edge_straps {} {
+  global pin_edge_straps pin_edge_gap macro_halo strap_pitch
+  if {![info exists pin_edge_straps] || !$pin_edge_straps} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [lindex $macro_halo 0]
+  set pair 0.312
+  set places {}
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    # The kit's SRAMs have every pin on the west edge of the unturned macro
+    if {[$inst getOrient] in {MY R180}} {
+      set rail_end [expr {[$box xMax] / double($dbu) + $halo}]
+      set regular [expr {0.3 + ceil(($rail_end - 0.3) / $strap_pitch) * $strap_pitch}]
+      set gap [expr {$regular - $rail_end}]
+      set x [expr {$rail_end + 0.4}]
+    } else {
+      set rail_end [expr {[$box xMin] / double($dbu) - $halo}]
+      set regular [expr {0.3 + floor(($rail_end - $pair - 0.3) / $strap_pitch) * $strap_pitch}]
+      set gap [expr {$rail_end - $regular - $pair}]
+      set x [expr {$rail_end - 0.4 - $pair}]
+    }
+    set x [expr {round($x / 0.048) * 0.048}]
+    if {$gap > $pin_edge_gap && [lsearch -real $places $x] < 0} {
+      lappend places $x
+    }
+  }
+  lsort -real $places
+}
+
 # Instance name without the escapes of the netlist, as the settings' patterns are written
 proc plain_name {inst} {
   string map {\\ ""} [$inst getName]

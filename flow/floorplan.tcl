@@ -55,10 +55,14 @@ proc macro_columns {margin width channel per_side} {
 # metal, as place_pins -exclude options. Pins are placed before the grid exists, so the pin placer can
 # not see the straps.
 proc strap_exclusions {edge from to offset pair_width} {
-  global m5_strap_pitch
+  global strap_pitch
+  set pairs {}
+  set first [expr {$offset + floor(($from - $offset) / $strap_pitch) * $strap_pitch}]
+  for {set x $first} {$x < $to} {set x [expr {$x + $strap_pitch}]} {
+    lappend pairs $x
+  }
   set spans {}
-  set first [expr {$offset + floor(($from - $offset) / $m5_strap_pitch) * $m5_strap_pitch}]
-  for {set x $first} {$x < $to} {set x [expr {$x + $m5_strap_pitch}]} {
+  foreach x [concat $pairs [pin_edge_straps]] {
     set low [expr {max($x - 0.25, $from)}]
     set high [expr {min($x + $pair_width + 0.25, $to)}]
     if {$high > $low} {
@@ -70,8 +74,8 @@ proc strap_exclusions {edge from to offset pair_width} {
 
 # An M5 track halfway between two strap pairs, near x
 proc between_straps {x offset} {
-  global m5_strap_pitch
-  set x [expr {$offset + round(($x - $offset - $m5_strap_pitch / 2) / $m5_strap_pitch) * $m5_strap_pitch + $m5_strap_pitch / 2}]
+  global strap_pitch
+  set x [expr {$offset + round(($x - $offset - $strap_pitch / 2) / $strap_pitch) * $strap_pitch + $strap_pitch / 2}]
   expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}
 }
 

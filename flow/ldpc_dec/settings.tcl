@@ -21,7 +21,8 @@ set macro_groups {
 set grid_script grid_partition.tcl
 set supply_pin_layer M6
 set strap_pitch 5.4
-set m5_strap_pitch 2.7              ;# twice the M6 pairs, so that the rails beside each macro halo have a strap
+set pin_edge_straps 1               ;# the central column's rails end 5 um past the nearest regular pair
+set pin_edge_gap 4.0
 
 # ROUTING
 set min_routing_layer M2
