@@ -13,9 +13,6 @@ PARTITIONS := ldpc_dec llr_cond
 LEVELS := $(PARTITIONS) ibanda
 VIEW_CORNERS := slow fast typical
 
-# The conditioner's outline (flow/llr_cond/floorplans.tcl, run record Conditioner floorplan)
-FLOORPLAN_llr_cond ?= rows764_channel_low
-
 # Inputs of each level, from synthesis and the constraints
 $(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(BUILD)/$(level)/synth/synth.v))
 $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/$(level)_func.sdc))

@@ -1,8 +1,23 @@
 # CONDITIONER OUTLINES
 # Every outline that was judged at placement and global route, by name, so that each one can be built
-# again with make FLOORPLAN_llr_cond=NAME. Each entry lists the settings that it changes. The 764-row
-# outlines centre the macro stacks, which leaves bands of 17.28 um below and 16.68 um above them, and
-# the ingress pins take three M4 tracks a pin inside those bands.
+# again with make FLOORPLAN_llr_cond=NAME. Each entry lists what it changes against the 816-row outline
+# of release 1.1 below. Without a stack height the 764-row outlines centre the macro stacks, which leaves
+# bands of 17.28 um below and 16.68 um above them. rows764_channel_low is the outline of settings.tcl.
+set outline_816 {
+  die_height 220.32
+  stack_bottom 0.0
+  macro_stack_gap 4.32
+  in0_pin_edge west
+  in0_pin_bottom 199.8
+  in0_pin_end 0.0
+  in1_pin_edge west
+  in1_pin_bottom 4.32
+  in1_pin_end 0.0
+  ingress_pin_pitch 0.192
+  cw_pin_bottom 112.32
+  output_region_width 0.0
+}
+
 set floorplans {
   rows764 {
     die_height 206.28

@@ -1,23 +1,24 @@
 # FLOORPLAN
 set die_width 194.832               ;# 3608 sites of 0.054 um
-set die_height 220.32               ;# 816 rows of 0.27 um
+set die_height 206.28               ;# 764 rows of 0.27 um
 set west_margin 0.864               ;# the ingress pins stand above and below the history column
 set macro_halo {1.08 0.54}          ;# x and y
 set macro_channel 4.752             ;# shared by two facing pin edges
-set macro_stack_gap 4.32
+set macro_stack_gap 21.6             ;# the transfer engine's channel between the stacks
 set table_gap 4.32                   ;# between the two 256x32 macros of a stream
-set stack_bottom 0.0                 ;# the lower stacks' height, or centred between the bands if 0
+set stack_bottom 4.32                ;# the lower stacks' height, or centred between the bands if 0
 set macro_pin_clearance 4.8         ;# open space that every macro pin edge faces
 set east_strip_min 4.32             ;# cw_out_* registers next to their pins
+set cw_pin_bottom 109.44            ;# 2.88 um below the decoders' chain pins, so that all 497 fit
 set ingress_pin_pitch $pin_pitch
-set in0_pin_edge west
-set in0_pin_end 0.0                  ;# the east end of the in0_* pins on the north edge
-set in1_pin_edge west
-set in1_pin_end 0.0                  ;# the east end of the in1_* pins on the south edge
-set output_region_width 0.0         ;# a region for the cw_out_* registers beside their pins, if wider than 0
+set in0_pin_edge north
+set in0_pin_end 60.0                 ;# the east end of the in0_* pins on the north edge
+set in1_pin_edge south
+set in1_pin_end 55.0                 ;# the east end of the in1_* pins on the south edge
+set output_region_width 4.32        ;# a region for the cw_out_* registers beside their pins, if wider than 0
 set utilization_band {0.60 0.64}    ;# 62% (plan, section Utilization)
 set pin_edges {
-  in0_* west  in1_* west  cw_out_* east
+  in0_* north  in1_* south  cw_out_* east
   core_clk south  core_rst_n south  scan_* south  grant_* south  credit_return south
 }
 set macro_groups {
@@ -31,7 +32,6 @@ set macro_groups {
 set grid_script grid_partition.tcl
 set supply_pin_layer M6
 set strap_pitch 5.4
-set m5_strap_pitch $strap_pitch
 
 # ROUTING
 set min_routing_layer M2
@@ -67,13 +67,14 @@ set hold_margin 20.0                ;# left for flat timing across the levels an
 set setup_margin 20.0               ;# for what extraction adds after the estimates
 
 # OUTLINES
-# A named outline of floorplans.tcl replaces the settings that it lists
+# A named outline of floorplans.tcl replaces the outline above. Each one lists what it changes against the
+# 816-row outline of release 1.1.
 if {[info exists ::env(FLOORPLAN)]} {
   source $flow_dir/$level/floorplans.tcl
   if {![dict exists $floorplans $::env(FLOORPLAN)]} {
     error "$level has no floorplan $::env(FLOORPLAN)"
   }
-  dict for {name value} [dict get $floorplans $::env(FLOORPLAN)] {
+  dict for {name value} [dict merge $outline_816 [dict get $floorplans $::env(FLOORPLAN)]] {
     set $name $value
   }
 }
