@@ -37,8 +37,8 @@ Its ports, registers and reset rules are those of the interface note
      - ``cond_config``
      - configuration executor, registers, read credits
 
-The chain output register, the sweep counter and the input registers of the
-grant and credit wires sit in ``llr_cond`` itself. Every input is registered
+The chain and output registers, the sweep counter and the input registers of
+the grant and credit wires sit in ``llr_cond`` itself. Every input is registered
 at the partition edge and every output comes from a register. ``scan_out`` is
 tied to 0 until the chains are stitched after placement.
 
@@ -208,7 +208,8 @@ from the code tables for ``LANES``).
   macros at once. The 64 LLRs of a row are rotated by cZ mod 64 and each row
   writes two parts of the buffer: entries below 64 - (cZ mod 64) of chunk k
   from row k, and the rest of chunk k from row k + 1. The buffer holds 360
-  8-bit entries.
+  8-bit entries. Every code's Z is a multiple of four, so cZ mod 64 is too,
+  and the rotator moves whole groups of four LLRs (16 positions).
 * Fold. Lane j of sub-block f carries buffer entry F x j + f for j < L, and 0
   for the lanes above.
 
@@ -253,6 +254,13 @@ The transfer engine is last because it alone can wait without holding up a
 stream. Notices come first, so that dispatch never waits for a transfer. In a
 cycle without a beat every ``cw_out_*`` output is 0.
 
+The merge fills the chain register. The output register copies it in the next
+cycle and drives the ``cw_out_*`` ports, so every beat leaves two cycles after
+its source offers it. The layout keeps the output register beside the pins and
+lets the chain register follow the transfer engine, so the wire between them
+has a whole cycle (plan, section *Chain output stage*). The output register has
+its own clock gate, open while either register holds a beat and in reset.
+
 Configuration
 -------------
 
@@ -286,7 +294,10 @@ Reset
 -----
 
 ``core_rst_n`` passes through ``u_reset_sync``. Its output resets every control
-register synchronously. The wide data registers (skid buffer entries, pipeline
+register synchronously. The chain register has no reset: the synchronized
+reset is low for at least two edges and every source of the merge is idle from
+the first, so the chain register is idle from the second, and the output
+register, which resets, holds 0 from the first. The wide data registers (skid buffer entries, pipeline
 data, item queue, packer word, column buffer) carry no reset, because a valid
 bit qualifies each of them. After a reset:
 

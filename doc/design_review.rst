@@ -6,7 +6,10 @@ operation, limits and mode changes, and budgets. Findings D1 to D9 came from
 that review, and S1 to S5 from a second reading of the reset and power rules.
 R1 was found in a run of the reference model after the plan was fixed, and it
 changed the decoder's arithmetic. G1 to G3 came from a reading of the floorplan
-and clock changes of release 1.1, against the same requirements. Every row is fixed in the specification,
+and clock changes of release 1.1, against the same requirements. C1 to C9 came
+from two readings of the chain output stage of release 1.2 (plan, section
+*Chain output stage*) against the requirements and the plan, made before its
+RTL was written by reviewers who had no part in the change. Every row is fixed in the specification,
 which is the plan (*Ibanda-LDPC plan*) together with the interface note
 (*Ibanda-LDPC interface*).
 
@@ -314,4 +317,93 @@ fail on a fault put into a copy of the patched RTL by hand.
      - None that routes. The conditioner keeps 816 rows, below its band.
      - Run record *Conditioner floorplan*, section *Shorter outlines*, and
        ``make check-utilization-band``, listed as open.
-
+   * - C1
+     - The plan put the conditioner with the stage at 63.4% of its rows, a
+       figure at global route with 0.6 points left under the 64% ceiling for
+       hold cells, the reset and clock trees of 497 more flops and any routed
+       repair. A routed conditioner above 64% fails the band again.
+     - medium
+     - The engine rotates whole groups of four LLRs (2,016 fewer cells) and
+       the chain register drops its reset. The band is judged on the routed
+       layout only. Plan, section *Chain output stage*.
+     - ``make check-utilization-band``: 62.3% routed. Run record
+       *Conditioner floorplan*, section *Output register stage*.
+   * - C2
+     - The output registers' region lay in the area between 85 and 113 um
+       that every earlier floorplan names as the tightest, and no run had
+       shown that the chain register follows the engine or that the routed
+       repair on the output nets goes away.
+     - medium
+     - Pass criteria for an outline in the plan, and a channel between the
+       macro stacks that gives the engine one place next to the lowest
+       chain pins. The region is inclusive.
+     - Run record *Conditioner floorplan*, section *Output register stage*:
+       twelve outlines at global route, five routed, with their congestion
+       maps.
+   * - C3
+     - The ingress budget of -31 to 410 ps was measured on the 816-row
+       layouts. A 764-row conditioner moves its ingress pins away from the
+       block's pins, and the top must bend the wires to them.
+     - medium
+     - The budget was measured again bit by bit on the new layouts and kept.
+       The top's ingress port buffers are set to BUFx6f for the longer wires.
+       Plan, section *Ingress budget*.
+     - ``make flat-timing``: ingress +14.24 ps setup at SS and +16.92 ps hold
+       at FF (base), so the budget holds but the aim of +20 ps is missed and
+       stays open. Run record *Flat timing of the block*, section *The
+       764-row conditioner*.
+   * - C4
+     - The 764-row conditioner's chain pins start at 109.44 um against the
+       decoders' 112.32 um, so all 497 wires of the first hop jog by 2.88 um
+       in the channel.
+     - low
+     - None needed: the top routes the jog inside the 10.4 um channel.
+     - The top's routed layout (no router violation) and ``make flat-timing``.
+   * - C5
+     - With the output registers beside their pins, the first hop into
+       ``u_dec0`` loses the wire that padded its hold, and the plan said the
+       hop keeps its budgets, which holds for setup only.
+     - low
+     - The top pads the first hop as it pads the hops between decoders.
+       Plan, section *Chain output stage*.
+     - ``make flat-timing``, hold at FF.
+   * - C6
+     - No test checked that every ``cw_out_*`` port is 0 in a reset. The
+       conditioner bench's chain monitor is off in reset, so an output
+       register without reset would show the last beat and pass.
+     - low
+     - ``tests/cond_reset`` resets the conditioner while the engine has beats
+       on the chain and checks every output bit from the first edge of each
+       reset.
+     - ``make cond-reset-test``, seen failing (3 faults) on a copy whose
+       output register has no reset.
+   * - C7
+     - 994 chain and output flops clocked in every cycle for beats in a few
+       percent of the cycles.
+     - low
+     - The output register has its own clock gate, open while either
+       register holds a beat and in reset.
+     - ``make check-clock-gating`` and the conditioner's power in its
+       sign-off run.
+   * - C8
+     - The plan's floorplan sections, the conditioner note and the
+       throughput record still described one output register and 816 rows,
+       and the plan quoted the planned decoder period instead of the
+       measured 2,265 cycles. A notice and a header each leave a cycle later,
+       so the loop from notice to header grows by two cycles, and the
+       decoder's period by one.
+     - low
+     - The documents describe the stage, the 764-row outline and the
+       measured period.
+     - This release's plan, conditioner note and run record *Throughput*.
+   * - C9
+     - Found in the same reading and older than the stage: the top's
+       channel stages to ``u_cond`` take the reset one after another, so a
+       grant or credit in flight could reach the conditioner after a core
+       reset of one edge had released it, giving 9 credits against the
+       response queue's 8 entries.
+     - medium
+     - ``core_rst_n`` must stay low for at least 8 core clock edges.
+       Interface note, section *Clocks, resets and modes*.
+     - The top bench's resets last 20 to 80 cycles. A shorter reset is out
+       of the specification and is not run.

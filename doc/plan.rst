@@ -233,11 +233,14 @@ The codeword chain leaves ``u_cond`` through two registers. The chain register
 merges the notices, responses, forwarded beats and the transfer engine's beats
 by the fixed priority of the conditioner note, as the single output register
 did up to release 1.1. The output register below it copies the chain register
-every cycle and drives the ``cw_out_*`` ports. Both reset synchronously, so
-every ``cw_out_*`` port is 0 in each cycle of a reset as before, and every
-partition output still comes straight from a register.
+and drives the ``cw_out_*`` ports, so every partition output still comes
+straight from a register. The output register resets synchronously and its
+clock stops while both registers hold an idle cycle. The chain register needs
+no reset, because the synchronized reset is low for at least two edges and
+every source of the merge is idle from the first. Every ``cw_out_*`` port is
+therefore 0 from the first edge of a reset, as before.
 
-We add the stage because no floorplan of 764 rows could hold one register
+We added the stage because no floorplan of 764 rows could hold one register
 beside both the engine and its pin (run record *Conditioner floorplan*,
 section *Shorter outlines*). Floorplan 4 routed with no violation at 61.3%,
 but its chain registers sat on average 84.9 um and at most 191.8 um from their
@@ -247,48 +250,54 @@ it missed by 40.1 ps, and by 164.0 ps after the routed repair. Held beside
 their pins instead (floorplan 5), the registers pulled the engine's 2,665 nets
 into the lower east strip, which has 2,119 tracks.
 
-With the stage, the two limits fall on different registers.
+With the stage the two limits fall on different registers.
 
-* The chain register stays free and follows the engine. Its path to the
-  output register gets the whole cycle: 740.7 ps less 22 ps of uncertainty,
-  the 5% derates, clock-to-output and setup leave about 560 ps at SS for at
-  most 192 um of buffered wire, which took about 300 ps in floorplan 4.
-* The output registers are held in a region of the east strip beside their
-  pins. Only their own 497 nets, one from each chain register, cross into that
-  region, against the 2,665 engine nets that floorplan 5 pulled there. From the
-  output register to the pin is clock-to-output, the port buffer and a few
+* The chain register follows the engine. Its path to the output register gets
+  the whole cycle: 740.7 ps less 22 ps of uncertainty, the 5% derates,
+  clock-to-output and setup leave about 520 to 560 ps at SS for at most 192 um
+  of buffered wire, which took about 300 ps in floorplan 4.
+* The output registers can be held in a region of the east strip beside their
+  pins (an inclusive region, which other cells may share). From the output
+  register to the pin is clock-to-output, the port buffer and a few
   micrometres of wire, well inside 296.3 ps.
+* The first hop into ``u_dec0`` loses the wire that padded its hold. The top
+  pads it as it pads the hops between decoders.
 
 The stage costs 497 flops (``valid``, ``type``, ``dest``, ``addr``, ``last``
-and 480 data bits) with their reset gates, about 225 um2 as scan flops at RVT,
-or 2.1 points of the 10,734 um2 of rows of a 764-row outline. Floorplan 4 came
-to 61.3% at global route, so the stage brings the conditioner to about 63.4%
-there, inside its band of 60 to 64%. The routed repair that floorplan 4 needed
-on its output nets (549 buffers) should no longer be needed.
+and 480 data bits) with their reset gates and one clock gate, about 225 um2, or
+2.1 points of the 10,734 um2 of rows of a 764-row outline. To keep room in the
+band, the engine now rotates whole groups of four LLRs. Every code's Z is a
+multiple of four, so each column starts on such a group and the rotator loses
+its two finest stages. The conditioner then synthesizes to 27,748 cells,
+against 28,271 in release 1.1 without the stage.
+
+An outline passes when it routes with no violation, meets every port budget
+with no routed repair on the output nets, and lies inside 60 to 64% of its rows
+when routed. The outlines that we judged, and the one chosen, are in the run
+record *Conditioner floorplan*, section *Output register stage*.
 
 Every beat on the chain leaves one cycle later. The effect on the rest of the
 block is as follows.
 
 * Transfer. A codeword still takes the same cycles from header to last
   sub-block (743 for a long codeword), one cycle later after its grant.
-* Throughput. The loop from a slot-ready notice through the top's grant to the
-  header grows by one cycle, once a codeword. The shortest decoder occupancy,
-  2,348 cycles for a short codeword, grows by at most 0.05%, so the block keeps
-  at least 2,228 Mbit/s on every code.
+* Throughput. A slot-ready notice and the header after its grant each leave a
+  cycle later, but the decoder's period grows by one cycle only, since its
+  next grant waits for its status, not for the notice. That is one cycle in
+  the 2,265 of a short codeword's period (run record *Throughput*), so the
+  block keeps at least 2,228 Mbit/s on every code. The workload run gives
+  2,542 Mbit/s against 2,543 before.
 * Read credits. A response reaches the top one cycle later and its credit
   returns one cycle later. The 8 credits still bound the reads in flight, so
   the top's response queue of 8 entries cannot overflow. Reads are only
   slower.
-* Decoders. ``u_dec0`` captures ``cw_in_*`` at its edge register as before.
-  The hop keeps its budgets, and no decoder sees a change in the order or
-  spacing of beats.
+* Decoders. ``u_dec0`` captures ``cw_in_*`` at its edge register as before,
+  and no decoder sees a change in the order or spacing of beats.
 * Scan. The 497 flops join the conditioner's ten chains, which stay under
   their 1,500-flop limit.
-
-If the stage does not close the conditioner in its band, the next design
-narrows what crosses into the east strip instead: each slot pair registers the
-128 bits it selects inside its own channel, so that fewer of the engine's
-inputs funnel through the area between 85 and 113 um.
+* Ingress. The 764-row outlines move the ingress pins of ``u_cond`` away from
+  the block's pins, so the ingress budget is checked again by flat timing on
+  the new layouts.
 
 Top
 ---
@@ -388,7 +397,8 @@ than the row. The top's rows above a shorter partition stay empty.
 
 Each outline is sized from the synthesized cells above for its utilization
 band (section *Utilization*), the decoder's with the final drop's 8% more
-cells.
+cells. The figures below are those of the release 1.2 layouts (run record
+*Release 1.2*).
 
 .. list-table::
    :header-rows: 1
@@ -399,11 +409,11 @@ cells.
      - top region
    * - cells, synthesized
      - 58,053
-     - 28,249
+     - 27,748
      - 12,513
    * - standard cells, final layout (utilization check)
-     - 11,279 um2
-     - 6,643 um2
+     - 11,308 um2
+     - 6,688 um2
      - 3,242 um2
    * - macros
      - 16,854 um2
@@ -411,11 +421,11 @@ cells.
      - 5,618 um2
    * - outline
      - 205.956 x 211.68 um (784 rows)
-     - 194.832 x 220.32 um (816 rows)
+     - 194.832 x 206.28 um (764 rows)
      - 73 um wide
    * - utilization, final layout
-     - 52.3% (56.2% with the final drop)
-     - 49.3%
+     - 52.4% (56.2% with the final drop)
+     - 62.3%
      - (no target)
 
 The decoder was first drawn 816 rows tall for 56% with the final drop. Clock
@@ -427,13 +437,15 @@ flat timing at the ingress, until the top stopped padding the ingress a second
 time (run record *Flat timing of the block*).
 
 The conditioner's width is set by its ten macro columns, which face each other
-across five shared channels, and its height by the transfer engine, which fills
-the east halves of the bands above and below the two-high macro stacks. Six
-outlines of 764 rows, which 62% needs, either failed global routing in the
-east area or left the chain registers too far from their pins for the output
-budget, so the conditioner keeps 816 rows and stays below its band (run record
-*Conditioner floorplan*). The derivation of the outlines is in the layout flow
-note (*Layout flow*, section *Outlines*).
+across five shared channels. It is 764 rows tall, which 62% needs. The lower
+macro stacks stand 4.32 um above the south edge, and a channel of 21.6 um
+between the lower and upper stacks holds the transfer engine, next to the slot
+pairs' multiplexers and below the lowest chain pins. The band of 12.36 um above
+the upper stacks holds stream 0, which enters across the north edge, and
+stream 1 enters across the south edge. The output registers stand in a region
+of the east strip beside their pins (run record *Conditioner floorplan*,
+section *Output register stage*). The derivation of the earlier outlines is in
+the layout flow note (*Layout flow*, section *Outlines*).
 
 Utilization
 ~~~~~~~~~~~
@@ -748,6 +760,22 @@ therefore keeps the ingress port buffers and their nets to ``u_cond`` out of its
 repairs from placement on. With the hold repaired in the conditioner alone, the
 flat ingress reaches +31.9 ps of setup at SS and +11.4 ps of hold at FF on the
 784-row decoders (run record *Flat timing of the block*).
+
+The 764-row conditioner of release 1.2 takes stream 0 across its north edge
+and stream 1 across its south edge, so the top's wire from a block pin to
+``u_cond`` grows to as much as about 70 um. Setup repair had sized the kept
+port buffers down to BUFx2 on placement's estimates, and flat ingress setup
+fell to -7.02 ps at SS. The top now sets each ingress port buffer to BUFx6f
+before it keeps it. On the release 1.2 layouts the flat ingress then has
++14.24 ps of setup at SS and +16.92 ps of hold at FF in the base, and +16.51
+and +18.60 ps in the final revision, under the aim of +20 ps. Measured again
+bit by bit, the input delay at ``u_cond``'s pins in flat timing runs from
+-34.1 to -18.0 ps at FF and from 386.3 to 410.1 ps at SS, so the budget's
+5 ps to spare are used up and the worst minimum is 3.1 ps under it (run record
+*Flat timing of the block*, section *The 764-row conditioner*). We keep the
+budget: flat timing passes, and a tighter minimum would turn more of the
+window into hold cells inside ``u_cond``, whose ingress setup is already the
+limit.
 
 Power plan
 ----------

@@ -299,6 +299,18 @@ checks that both ``tready`` outputs stay low for 256 cycles after each reset,
 and that a pilot beat holds its stream for nine cycles (*LLR conditioner*,
 *Pilot tracking*). Its watchdog is 400,000 cycles.
 
+The chain monitor is off while the conditioner is in reset, so a test of its
+own covers the chain outputs there (``make cond-reset-test``,
+``tests/cond_reset``). The test grants an idle slot, which makes the transfer
+engine send the header and sub-blocks of an empty short codeword, and drops
+``core_rst_n`` one cycle later in each of twelve runs after the header leaves.
+A checker bound into ``llr_cond`` requires every ``cw_out_*`` bit to read 0
+from the first edge at which the synchronized reset is low, and at least one
+reset whose first edge finds a beat in the chain or output register. On the RTL
+of release 1.2 it sees 57 cycles of reset, 3 of them starting with a beat on
+the chain, and no fault. On a copy whose output register has no reset it fails
+with 3 faults.
+
 The decoder bench checks that every codeword-chain beat leaves two cycles after
 it arrived, that upstream decision beats pass unchanged, and that the
 decoder's own beats (results, status and responses) fill only idle cycles and
