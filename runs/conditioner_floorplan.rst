@@ -211,3 +211,160 @@ and the east strip.
 
 Floorplans 4 to 9 were built in a scratch copy of the tree and are not
 reproduced by any make target. Pictures were kept of floorplan 8 only.
+
+Output register stage
+---------------------
+
+Release 1.2 changes the transfer path instead of the floorplan. The conditioner
+drives ``cw_out_*`` from an output register that copies the chain register
+(plan, section *Chain output stage*), so the wire from the engine to the edge
+gets a whole cycle. Every outline below was judged at placement and global
+route, and the ones that routed at global route with little negative slack
+were taken on through detailed routing and the ECO stage. Each is named in
+``flow/llr_cond/floorplans.tcl`` and builds again with
+``make FLOORPLAN_llr_cond=NAME``. Design 1 is the stage alone, on the RTL of
+commit 37fdc31. Design 1b adds the group-of-four rotator and the chain register
+without reset, on the RTL of commit 8c87415, and its runs build from commit
+07c76a4. All ran on 24 December 2026 between 02:55 and 03:25 UTC, four
+threads, eight for detailed routing. The global-route figures are the router's
+share of the die above 100% and its tightest area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design, outline
+     - what it changes
+     - global route
+     - WNS at global route (ps)
+     - routed
+   * - 1, ``rows764``
+     - floorplan 4's bands, registers free
+     - 19.3%, 135% at (176.7, 112.9)
+     - -29.0
+     - +2.90 / +16.17 ps, 65.6%, over the band
+   * - 1, ``rows764_held``
+     - output registers in a 4.32 um region by the pins
+     - GRT-0116, 23.8%, 154% at (177.8, 96.9)
+     - no route
+     - failed
+   * - 1, ``rows764_up``
+     - lower stacks at 4.32 um, one band of 29.64 um above, stream 1
+       through the south edge
+     - GRT-1285, 2,376 nets across the east area above 112.9 um against
+       1,947 tracks
+     - no route
+     - failed
+   * - 1, ``rows764_up_held``
+     - as ``rows764_up``, registers held
+     - 17.6%, 144% at (181.3, 85.5)
+     - -82.3
+     - stopped
+   * - 1, ``rows764_mid``
+     - lower stacks at 10.8 um, a 19.44 um gap between the stacks, stream 0
+       through the north edge
+     - 20.4%, 143% at (155.0, 91.2)
+     - -120.3
+     - stopped
+   * - 1, ``rows764_mid_held``
+     - as ``rows764_mid``, registers held
+     - 13.0%, 138% at (168.7, 86.6)
+     - -25.1
+     - +1.56 / +3.34 ps, 63.0%
+   * - 1b, ``rows764``
+     - as design 1
+     - GRT-1285, 2,472 nets against 2,095 tracks, 32.1%
+     - no route
+     - failed
+   * - 1b, ``rows764_mid``
+     - as design 1
+     - GRT-0116, 23.6%, 153% at (168.7, 86.6)
+     - no route
+     - failed
+   * - 1b, ``rows764_mid_held``
+     - as design 1
+     - GRT-1285, 2,407 nets against 2,396 tracks, 18.2%
+     - no route
+     - failed
+   * - 1b, ``rows764_channel``
+     - lower stacks at 4.32 um, a 25.92 um channel between the stacks,
+       stream 0 north, stream 1 south, registers free
+     - 12.8%, 135% at (173.3, 85.5)
+     - -29.5
+     - +0.85 / +2.50 ps, 62.4%
+   * - 1b, ``rows764_channel_held``
+     - as ``rows764_channel``, registers held
+     - 10.8%, 133% at (181.3, 85.5)
+     - -16.6
+     - -1.19 / +13.63 ps, 60.6%
+   * - 1b, ``rows764_channel_low``
+     - a 21.6 um channel, registers held
+     - 17.3%, 140% at (134.5, 85.5)
+     - -23.5
+     - +5.58 / +14.80 ps, 62.3%, chosen
+
+The routed figures are the flow's setup and hold slack after the ECO stage and
+the utilization of ``make check-utilization-band`` on the routed DEF.
+
+Design 1 showed that the stage removes the output budget as a limit but not the
+congestion. With floorplan 4's bands and the registers free, the conditioner
+routed with no violation and met timing, but the engine's repair and hold cells
+took it to 65.6% of its rows. Holding the output registers by their pins
+overflowed the east strip, as in floorplan 5, because the chain registers then
+sat in the lower band and their 497 nets climbed the strip. With one tall band
+above the stacks the engine stretched from that band down the east strip and
+its own paths missed by 82 ps.
+
+The fix came from the engine's place. The four slot pairs read into vertical
+channels whose multiplexers meet at the gap between the lower and upper
+stacks, and the lowest chain pins start at 109.44 um, just above it. Widening
+that gap into a channel gives the engine one place next to both. The first try
+(``rows764_mid``, 19.44 um) routed with the registers held at 63.0%, but with
+the smaller netlist of design 1b the same outline overflowed by 11 tracks, a
+sign that it had no margin. The channel outlines take the band below the
+stacks down to 4.32 um, since stream 1 then enters across the south edge and
+the stream logic has the channel's west half. All three routed with no
+violation. ``rows764_channel_low`` keeps the upper band at 12.36 um for
+stream 0 and is the only one with margin on both setup and the band, so the
+conditioner takes it (``flow/llr_cond/settings.tcl``).
+
+The congestion map of each outline is in ``runs/conditioner_outlines``, drawn
+by ``make congestion-map-llr_cond`` from the cells before global routing and
+the gcells that the router reported overflowing (orange to red), with the
+transfer engine in red, the chain registers in blue and the output registers in
+green. Floorplan 4 of release 1.1 against the chosen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - floorplan 4 (release 1.0 netlist)
+     - ``rows764_channel_low``
+   * - rows
+     - 764
+     - 764
+   * - global route, share above 100%
+     - 16.8%
+     - 17.3%
+   * - tightest area
+     - 134% at (176.7, 112.9)
+     - 140% at (134.5, 85.5)
+   * - routed setup slack
+     - -40.1 ps, -164.0 ps after repair
+     - +5.58 ps
+   * - output registers from their pins
+     - 84.9 um on average, 191.8 um at most (one register stage)
+     - 11.7 um on average, 99.6 um at most
+   * - utilization, routed
+     - not measured
+     - 62.3%
+
+.. image:: conditioner_outlines/design1b_rows764_channel_low.png
+
+The tightest area has moved from the east strip to the channel, where the
+engine's rotator and column buffer sit, and the east strip holds only the
+chain and output registers.
+
+The other eleven maps come from the same stages of their outlines. Only the
+five outlines that were routed have routed figures. The scratch builds of
+these runs were not kept, so each figure above comes back only by building its
+outline again.

@@ -413,3 +413,75 @@ worst hold path stayed inside a decoder (+10.43 ps); in the final revision they
 are +13.76 ps inside ``u_dec3`` and +10.01 ps. ``make flat-timing`` now also gives the worst
 ingress path of each check in its summaries (``ingress_setup_slack`` and
 ``ingress_hold_slack``).
+
+The 764-row conditioner
+-----------------------
+
+Release 1.2 draws ``u_cond`` 764 rows tall with stream 0 entering across its
+north edge and stream 1 across its south edge (run record *Conditioner
+floorplan*, section *Output register stage*), and gives the decoder two more M5
+strap pairs. Flat timing on the layouts of the working tree after 5ff28c7
+(24 December 2026, four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - base, SS / FF
+     - final, SS / FF
+   * - func, worst setup / hold
+     - +5.99 / +10.07
+     - +5.99 / +10.27
+   * - shift, worst setup / hold
+     - +5,329.79 / +10.07
+     - +5,503.40 / +10.27
+   * - ingress setup at SS / hold at FF
+     - +14.24 (``in1_tdata[22]``) / +16.92
+     - +16.51 (``in1_tdata[14]``) / +18.60
+   * - ingress registers less L, mean (range)
+     - -16.3 (-22.0 to -13.1) / -6.3 (-11.5 to -3.0)
+     - -7.1 (-12.8 to -3.9) / +0.4 (-4.7 to +3.7)
+   * - I(``u_cond``) / I(``u_dec*``)
+     - 299.2 / 286.7 to 288.1, and 187.2 / 179.9 to 180.4
+     - (not read)
+
+The worst setup path of both revisions lies inside ``u_cond`` (the pilot gain
+to its partial products, +5.99 ps). Both modes pass at both corners.
+
+The first flat run on these layouts missed the ingress by 7.02 ps at SS. The
+top's wires to ``u_cond``'s north and south pins are up to about 70 um long,
+and its kept port buffers had been sized down to BUFx2 on placement's
+estimates. They are now set to BUFx6f (``ingress_port_buffer``), and the port
+buffer of the worst bit went from 49.1 ps to 25.7 ps.
+
+The ingress then meets its budget in both revisions but not the aim of +20 ps
+at SS. We measured the budget again by the plan's method, bit by bit, as the
+difference of each ingress path's slack in the conditioner's own timing and in
+the flat timing (129 ingress bits that reach a register):
+
+.. list-table::
+   :header-rows: 1
+
+   * - input delay at ``u_cond``'s pins (ps)
+     - flat timing, release 1.2 base
+     - budget
+   * - minimum, FF
+     - -34.1 (``in0_tdata[37]``) to -18.0
+     - -31
+   * - maximum, SS
+     - 386.3 to 410.1 (``in1_tdata[19]``)
+     - 410
+
+The 5 ps that the budget kept to spare on either side are used up, and the
+worst minimum lies 3.1 ps under the budget. Flat hold still passes, because
+the conditioner repairs the ingress to its 20 ps margin. Inside ``u_cond`` the
+hold cells that the minimum asks for take about 200 ps of the ingress path at
+SS, so the conditioner's own ingress setup slack is as low as +5.6 ps, and the
+flat setup slack of each bit is its own slack plus what its maximum leaves
+under 410 ps. In the base, the top's tree also reaches
+``u_cond``'s clock pin 8.9 ps earlier than the insertion delays ask (the
+conditioner's views give clock tree paths of 271 to 341 ps around a mean of
+299 ps), which puts the ingress registers 16.3 ps before the block's mean at
+SS, over the plan's 15 ps. We left the budget, the margins and the tree as
+they are: a tighter budget would only move more of the window into hold cells.
+The aim of +20 ps and the 15 ps of the base's ingress registers stay open.

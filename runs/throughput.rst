@@ -128,6 +128,18 @@ transfer's excess over back-to-back beats (114, 254 and 472 cycles) makes up
 all but 17 of them, which are the grant path and the chain stages between the
 points of the two measurements.
 
+Release 1.2
+-----------
+
+Release 1.2 drives the conditioner's chain from an output register behind
+the chain register (plan, section *Chain output stage*), so every beat of the
+conditioner leaves one cycle later. A header now leaves 9 cycles after its
+grant, and each period above is one cycle longer (2,266, 10,090 and 25,195
+cycles). Those figures follow from the change and were not measured again. The
+three workload runs on the RTL of commit 8c87415 gave 2,542 Mbit/s on the short
+code (2,543 before), and 3,066 and 3,365 Mbit/s on the medium and long codes,
+as before.
+
 Not covered
 -----------
 
