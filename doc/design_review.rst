@@ -383,8 +383,10 @@ fail on a fault put into a copy of the patched RTL by hand.
      - low
      - The output register has its own clock gate, open while either
        register holds a beat and in reset.
-     - ``make check-clock-gating`` and the conditioner's power in its
-       sign-off run.
+     - ``make check-clock-gating`` (74.2% of the conditioner's flops behind
+       a gate) and the conditioner's power in its sign-off run, 79.9 mW on
+       the workload with the stage against 80.2 mW without it in release
+       1.1.
    * - C8
      - The plan's floorplan sections, the conditioner note and the
        throughput record still described one output register and 816 rows,
