@@ -1336,3 +1336,52 @@ Not run
 * An egress reset within the setup and hold window of the edge that takes a
   last beat. RTL simulation cannot show that case, so the acceptance flop of
   ``u_egress_out`` rests on the argument in the top note alone.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the conditioner's RTL (chain output stage, group-of-four
+rotator), so sign-off drew its mutants again at every level. The benches are
+locked and did not change. The survivors of the record runs of the release
+1.2 layouts, against release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - caught, all and control
+     - survivors
+     - against release 1.1
+   * - ``llr_cond``
+     - 30 of 30, 19 of 20
+     - 107 (control): ``cond_transfer.sv:273``, ``write_rank == CHUNK + 1``
+       stuck at 1 in the column buffer
+     - the same change as release 1.1's 106, which writes buffer entries that
+       are never sent; release 1.1's 98 is not in this draw
+   * - ``ldpc_dec``
+     - 28 of 30, 17 of 20
+     - 1, 9; 107, 108, 111
+     - release 1.1's, but 27 is now caught by the decoder bench's ``merge``
+       run
+   * - ``ibanda``
+     - 26 of 30, 17 of 20
+     - 12, 14, 15, 16; 94, 106, 107
+     - release 1.1's, by number, file, line and change
+   * - ``ldpc_dec_final``
+     - 28 of 30, 18 of 20
+     - 1, 10; 106, 112
+     - release 1.1's
+   * - ``ibanda_final``
+     - 27 of 30, 17 of 20
+     - 14, 16, 17; 94, 107, 108
+     - release 1.1's
+
+No survivor was run by hand again for release 1.2. Decoder mutant 27 and
+conditioner mutant 98 of release 1.1 still have no test at the top level; the
+first is caught here by the decoder's own bench, and the second was not drawn.
+
+The chain output stage is covered at the ports by the locked benches, which
+pass unchanged: the nine conditioner runs and the top's twelve runs with the
+medium and long workload runs in the event simulator by hand, and the
+sign-off bench check in Verilator. In reset it is covered by
+``make cond-reset-test`` (section *Partition benches*).
