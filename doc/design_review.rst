@@ -314,9 +314,11 @@ fail on a fault put into a copy of the patched RTL by hand.
        next to the transfer engine, up to 192 um from their pins, against an
        output budget of 296 ps inside the partition.
      - medium
-     - None that routes. The conditioner keeps 816 rows, below its band.
-     - Run record *Conditioner floorplan*, section *Shorter outlines*, and
-       ``make check-utilization-band``, listed as open.
+     - None that routes in release 1.1, which kept 816 rows below the band.
+       Release 1.2 adds an output register beside the pins (C1 to C9).
+     - Run record *Conditioner floorplan*, sections *Shorter outlines* and
+       *Output register stage*, and ``make check-utilization-band``, which
+       passes at 62.3% in release 1.2.
    * - C1
      - The plan put the conditioner with the stage at 63.4% of its rows, a
        figure at global route with 0.6 points left under the 64% ceiling for

@@ -507,9 +507,11 @@ M1 to M4 over its whole area.
   and M6. They are up to 2 x 532 = 1,064 nets against 2,625 M6 tracks over the
   168 um of a column, or 41% before the straps.
 * Conditioner. The ingress pipeline, the two history macros (one stacked pair)
-  and the four 256x32 macros (one narrow column) sit at the west edge next to
-  the ``in0_*`` and ``in1_*`` pins. The sixteen slot macros form eight columns
-  at the east, next to the ``cw_*`` output.
+  and the four 256x32 macros (one narrow column) sit at the west end, next to
+  the ``in0_*`` pins on the north edge and the ``in1_*`` pins on the south
+  edge. The sixteen slot macros form eight columns at the east, and the
+  transfer engine sits in the channel between their lower and upper stacks,
+  next to the ``cw_*`` output.
 * Top region. The four reorder macros form two columns, with the packetizer,
   the FIFO and the egress stage between them and the east edge.
 
