@@ -399,7 +399,8 @@ fail on a fault put into a copy of the patched RTL by hand.
      - low
      - The documents describe the stage, the 764-row outline and the
        measured period.
-     - This release's plan, conditioner note and run record *Throughput*.
+     - This release's plan, conditioner note and run record *Throughput on
+       every code*.
    * - C9
      - Found in the same reading and older than the stage: the top's
        channel stages to ``u_cond`` take the reset one after another, so a
