@@ -284,8 +284,8 @@ block is as follows.
 * Throughput. A slot-ready notice and the header after its grant each leave a
   cycle later, but the decoder's period grows by one cycle only, since its
   next grant waits for its status, not for the notice. That is one cycle in
-  the 2,265 of a short codeword's period (run record *Throughput on every code*), so the
-  block keeps at least 2,228 Mbit/s on every code. The workload run gives
+  the 2,265 of a short codeword's period (run record *Throughput on every
+  code*), so the block keeps at least 2,228 Mbit/s on every code. The workload run gives
   2,542 Mbit/s against 2,543 before.
 * Read credits. A response reaches the top one cycle later and its credit
   returns one cycle later. The 8 credits still bound the reads in flight, so
