@@ -77,7 +77,7 @@ signoff:
 # A run passes when BENCH PASS is its last verdict and no BENCH FAIL came before it.
 bench_verdict = grep -E '^BENCH (PASS|FAIL)' $(1) | sort -u | tr '\n' ' ' | grep -qx 'BENCH PASS '
 
-.PHONY: model-test top-logic-test cond-reset-test
+.PHONY: model-test top-logic-test cond-reset-test chain-fields-test
 model-test:
 	mkdir -p build/model
 	$(SIM) $(SIM_OPTIONS) -f tests/model/model_tb.f --top model_tb > build/model/run.log 2>&1
@@ -98,6 +98,18 @@ cond-reset-test:
 	$(SIM) $(SIM_OPTIONS) --timescale 1ps/1ps -f tests/cond_reset/cond_reset_tb.f --top cond_reset_tb \
 	  > build/cond_reset/run.log 2>&1
 	grep -qx 'RESET CHECK PASS' build/cond_reset/run.log
+
+# cw_out_last marks LLR sub-blocks only, checked on the conditioner bench's runs with responses and forwarded beats
+CHAIN_FIELDS_RUNS := config random
+chain-fields-test:
+	mkdir -p build/chain_fields
+	status=0; \
+	for test in $(CHAIN_FIELDS_RUNS); do \
+	  $(SIM) $(SIM_OPTIONS) -f tests/chain_fields/chain_fields_tb.f --top llr_cond_tb +test=$$test \
+	    > build/chain_fields/$$test.log 2>&1 || status=1; \
+	  grep -qx 'CHAIN FIELDS CHECK PASS' build/chain_fields/$$test.log || status=1; \
+	done; \
+	exit $$status
 
 # CI
 .PHONY: ci

@@ -1342,8 +1342,10 @@ Release 1.2
 
 Release 1.2 changes the conditioner's RTL (chain output stage, group-of-four
 rotator), so sign-off drew its mutants again at every level. The benches are
-locked and did not change. The survivors of the record runs of the release
-1.2 layouts, against release 1.1's:
+locked and did not change. The same draws ran twice, in the record runs of the
+working tree and in the release runs of the clean clone, and some mutants
+were caught in one and not in the other. The survivors of both, against
+release 1.1's:
 
 .. list-table::
    :header-rows: 1
@@ -1353,16 +1355,16 @@ locked and did not change. The survivors of the record runs of the release
      - survivors
      - against release 1.1
    * - ``llr_cond``
-     - 30 of 30, 19 of 20
-     - 107 (control): ``cond_transfer.sv:273``, ``write_rank == CHUNK + 1``
-       stuck at 1 in the column buffer
-     - the same change as release 1.1's 106, which writes buffer entries that
-       are never sent; release 1.1's 98 is not in this draw
+     - 30 of 30; 19 of 20 (record), 17 of 20 (release)
+     - 107 in both; 97 and 99 in the release run only
+     - 107 (``cond_transfer.sv:273``, ``write_rank == CHUNK + 1`` stuck at 1)
+       is release 1.1's 106, which writes buffer entries that are never sent.
+       99 is release 1.1's 98. 97 is new: ``cw_out_last`` set on a response
+       beat (``llr_cond.sv:509``)
    * - ``ldpc_dec``
-     - 28 of 30, 17 of 20
-     - 1, 9; 107, 108, 111
-     - release 1.1's, but 27 is now caught by the decoder bench's ``merge``
-       run
+     - 28 of 30 (record), 27 of 30 (release); 17 of 20
+     - 1, 9, 107, 108, 111 in both; 27 in the release run only
+     - release 1.1's, the record run's decoder bench caught 27 in ``merge``
    * - ``ibanda``
      - 26 of 30, 17 of 20
      - 12, 14, 15, 16; 94, 106, 107
@@ -1376,9 +1378,20 @@ locked and did not change. The survivors of the record runs of the release
      - 14, 16, 17; 94, 107, 108
      - release 1.1's
 
-No survivor was run by hand again for release 1.2. Decoder mutant 27 and
-conditioner mutant 98 of release 1.1 still have no test at the top level; the
-first is caught here by the decoder's own bench, and the second was not drawn.
+A mutant that is caught in one run and not in the other depends on the
+random start of the run that met it, so we read the survivors of both runs as
+one list. The new survivor 97 changes an output that the interface note
+defines (``cw_last`` marks the last LLR beat of a codeword), and the locked
+conditioner bench does not check ``cw_last`` on other beats. ``make
+chain-fields-test`` (``tests/chain_fields``) binds a checker into ``llr_cond``
+that requires ``cw_out_last`` to be 0 on every beat that is not a sub-block,
+over the bench's ``config`` and ``random`` runs (125 such beats). It passes on
+the RTL and fails with 46 faults on a copy with mutant 97 put in by hand. It
+was added after the release commit, so the release runs did not have it.
+
+No other survivor was run by hand again for release 1.2. Decoder mutant 27
+and conditioner mutant 99 (release 1.1's 98) still have no test at the top
+level.
 
 The chain output stage is covered at the ports by the locked benches, which
 pass unchanged: the nine conditioner runs and the top's twelve runs with the

@@ -137,6 +137,7 @@ bench_lane() {
   step check-codes make check-codes
   step top-logic-test make "${benches[@]}" top-logic-test
   step cond-reset-test make "${benches[@]}" cond-reset-test
+  step chain-fields-test make "${benches[@]}" chain-fields-test
   step check-cases make check-cases
   step lanes make "${benches[@]}" lanes
   step throughput make "${benches[@]}" -f tb/throughput.mk throughput
