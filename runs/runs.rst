@@ -931,6 +931,26 @@ name the commit that followed them.
      - -
      - -
      - -
+   * - release 1.2, record runs of every level (``--record``), 04:20 to 06:29
+     - 0dab919 (working tree before it)
+     - all levels, both revisions
+     - sign-off
+     - +14.4, +18.1, +9.9, +7.3, +13.0
+     - -
+     - +4.5, +9.5, +8.2, +9.8, +9.8
+     - -
+     - 0
+     - -
+   * - release 1.2, clean clone, ``make signoff`` with ``--release``, 06:31 to 08:26, 42.7 GB at most
+     - 0dab919
+     - all levels, both revisions
+     - sign-off, flat timing, own checks
+     - as the record runs
+     - -
+     - as the record runs
+     - -
+     - 0
+     - -
 
 Records
 -------
