@@ -151,11 +151,32 @@ mutant_lane() {
   wait
 }
 
-# MEMORY IN USE
+# DISK
+# A full disk fails the steps that happen to write at that moment, each with a message of its own (a
+# truncated netlist that no longer parses, a compiler that cannot write, a router that exits 1), so the
+# run first checks that the build folder's file system has room for it. CI_DISK_GB is the need, from the
+# disk samples of a clean run of this script (see the README's CI section), with room to spare.
+CI_DISK_GB=${CI_DISK_GB:-40}
+free_gb() {
+  df -P -k build/ | awk 'NR == 2 { printf "%.1f", $4 / 1048576 }'
+}
+free_now=$(free_gb)
+if [ -z "$free_now" ]; then
+  echo "CI FAIL: the free space of the build folder's file system could not be read"
+  exit 1
+fi
+if awk -v free="$free_now" -v need="$CI_DISK_GB" 'BEGIN { exit !(free < need) }'; then
+  echo "CI FAIL: $free_now GB free for build/, and a run needs $CI_DISK_GB GB; no step was started"
+  exit 1
+fi
+echo "$free_now GB free for build/ at the start, $CI_DISK_GB GB needed"
+
+# MEMORY AND DISK IN USE
+# Each sample: seconds since the start, GB of memory in use, GB free for build/.
 sample_memory() {
   while true; do
-    awk -v time=$SECONDS '/^MemTotal:/ { total = $2 } /^MemAvailable:/ { free = $2 }
-      END { printf "%d %.1f\n", time, (total - free) / 1048576 }' /proc/meminfo >> "$log_dir/memory.txt"
+    awk -v time=$SECONDS -v disk="$(free_gb)" '/^MemTotal:/ { total = $2 } /^MemAvailable:/ { free = $2 }
+      END { printf "%d %.1f %s\n", time, (total - free) / 1048576, disk }' /proc/meminfo >> "$log_dir/memory.txt"
     sleep 10
   done
 }
@@ -177,15 +198,28 @@ steps=(synth-ldpc_dec synth-llr_cond flow-ldpc_dec flow-llr_cond synth-ibanda fl
        equiv-ldpc_dec equiv-llr_cond early-ldpc_dec early-llr_cond check-clock-gating equiv-ibanda early-ibanda
        check-route-ldpc_dec check-route-llr_cond gds-repeat check-route-ibanda sim-cases sim-checks
        check-floorplan check-utilization check-utilization-band check-slvt check-channels check-final
-       bench-ibanda bench-ldpc_dec bench-llr_cond model-test check-codes top-logic-test check-cases lanes
-       throughput
+       bench-ibanda bench-ldpc_dec bench-llr_cond model-test check-codes top-logic-test cond-reset-test
+       chain-fields-test check-cases lanes throughput
        mutants-ibanda mutants-ldpc_dec mutants-llr_cond)
+# A step that ran but is missing from the list above would go unreported: it is reported and fails.
+declare -A unlisted=()
+for file in "$log_dir"/*.status; do
+  name=$(basename "$file" .status)
+  if [[ " ${steps[*]} " != *" $name "* ]]; then
+    steps+=("$name")
+    unlisted[$name]=1
+    echo "unlisted: $name is missing from the report's list of steps" >> "$log_dir/$name.log"
+  fi
+done
 echo
 first=$(cat "$log_dir"/*.status 2>/dev/null | awk 'NR == 1 || $2 < first { first = $2 } END { print first + 0 }')
 for name in "${steps[@]}"; do
   if [ -e "$log_dir/$name.status" ]; then
     read -r status begin end < "$log_dir/$name.status"
     timing="$((begin - first)) to $((end - first)) s"
+    if [ -n "${unlisted[$name]:-}" ]; then
+      status=1
+    fi
   else
     status=1
     timing="no status"
@@ -209,6 +243,7 @@ done
 
 echo
 sort -k 2 -n -r "$log_dir/memory.txt" | head -n 1 | awk '{ print "memory in use: at most " $2 " GB, at " $1 " s" }'
+sort -k 3 -n "$log_dir/memory.txt" | head -n 1 | awk '{ print "free for build/: at least " $3 " GB, at " $1 " s" }'
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
