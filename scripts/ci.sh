@@ -154,9 +154,10 @@ mutant_lane() {
 # DISK
 # A full disk fails the steps that happen to write at that moment, each with a message of its own (a
 # truncated netlist that no longer parses, a compiler that cannot write, a router that exits 1), so the
-# run first checks that the build folder's file system has room for it. CI_DISK_GB is the need, from the
-# disk samples of a clean run of this script (see the README's CI section), with room to spare.
-CI_DISK_GB=${CI_DISK_GB:-40}
+# run first checks that the build folder's file system has room for it. CI_DISK_GB is the need: a run in
+# a clean clone at commit 9654981 took at most 14.4 GB of the free space (79.4 GB at the start, at least
+# 65.0 GB at 1,632 s), and the need is about twice that.
+CI_DISK_GB=${CI_DISK_GB:-30}
 free_gb() {
   df -P -k build/ | awk 'NR == 2 { printf "%.1f", $4 / 1048576 }'
 }
@@ -195,6 +196,7 @@ kill "$sampler"
 # REPORT
 # A step that left no status did not run, and fails.
 steps=(synth-ldpc_dec synth-llr_cond flow-ldpc_dec flow-llr_cond synth-ibanda flow-ibanda flat-timing final-flow
+       final-bench
        equiv-ldpc_dec equiv-llr_cond early-ldpc_dec early-llr_cond check-clock-gating equiv-ibanda early-ibanda
        check-route-ldpc_dec check-route-llr_cond gds-repeat check-route-ibanda sim-cases sim-checks
        check-floorplan check-utilization check-utilization-band check-slvt check-channels check-final

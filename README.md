@@ -249,10 +249,6 @@ open or weak:
 * The outlines of release 1.2 were judged in scratch builds that were not
   kept; each builds again with `make FLOORPLAN_llr_cond=NAME`, those of
   design 1 at commit 37fdc31 (run record *Conditioner floorplan*).
-* CI (`.ci/run`) was not run in a clean clone of release 1.2: the machine had
-  no room for it beside the clean `make signoff`. Its new step,
-  `cond-reset-test`, and every layout step ran by hand or inside
-  `make signoff`.
 
 ## Building
 
@@ -283,7 +279,11 @@ Everything is rebuilt from the committed files by `make`, into `build/`:
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. It fails
 on a router violation or negative slack at any level, and on any failed step,
-unless `tb/pending` lists that step. The project needs the sign-off
+unless `tb/pending` lists that step. A step that runs but is missing from the
+report's list fails too. The run needs about 30 GB free for `build/` and
+stops before its first step with less (`CI_DISK_GB`): a clean run took at most
+14.4 GB of disk and 28.6 GB of memory. On a full disk the steps that happened
+to write failed with unrelated messages. The project needs the sign-off
 command `signoff`, which judges every level from `signoff/NAME.toml`; only its
 `SIGNOFF PASS` counts as signed off. A rebuild of one commit gives the same
 layouts and GDS byte for byte, so a level's sign-off run stays valid for the
