@@ -213,12 +213,44 @@ whose files equal the release commit's) and wrote the manifests::
 
 Their figures are in run record *Hand-off views*, section *Release 1.2*.
 
+CI
+--
+
+CI (``.ci/run``) was not run in a clean clone of the release commit beside the
+clean ``make signoff``, for want of memory. A later CI run of commit cddcb62
+failed three steps on a full disk: ``final-flow`` (the router exited 1),
+``mutants-ldpc_dec`` (a syntax error in the mutant netlist, most likely a file
+cut short) and ``mutants-llr_cond`` (no output from the bench build). A clean
+clone of the same commit run on this machine, whose disk was then nearly full,
+failed the same three steps, and its compiler reported "No space left on
+device". Two changes to ``scripts/ci.sh`` followed: the run reads the free
+space of ``build/`` first and stops before any step with less than 30 GB, and
+every step that runs is reported. ``cond-reset-test``, ``chain-fields-test``
+and ``final-bench`` had run without being reported, so a failure of theirs
+would not have failed CI; the first clean run of the new script (9654981)
+failed ``final-bench`` as unlisted, although it had passed.
+
+CI in a clean clone of commit 4565456, with an empty home folder, from 10:29
+to 11:02 UTC on 24 December 2026::
+
+    79.4 GB free for build/ at the start, 30 GB needed
+    PASS  final-flow  841 to 1611 s
+    PASS  final-bench  1611 to 1644 s
+    PASS  mutants-ibanda  0 to 1117 s
+    PASS  mutants-ldpc_dec  1117 to 1982 s
+    PASS  mutants-llr_cond  1117 to 1611 s
+    memory in use: at most 28.1 GB, at 461 s
+    free for build/: at least 65.1 GB, at 1612 s
+    open steps: 0
+    42 passed, 0 failed
+
+The survivors of CI's mutant runs were not compared with the release runs';
+the verdicts of a few draws differ between runs of the same layouts
+(verification note, section *Release 1.2*).
+
 What was not run
 ----------------
 
-CI (``.ci/run``) was not run in a clean clone of the release commit, because
-the machine had no room for it beside the clean ``make signoff``; its steps
-that changed (``cond-reset-test`` and the layout steps) ran by hand or inside
-``make signoff``. ``chain-fields-test`` was added after the release commit for
-the conditioner's new survivor 97, so the release runs did not have it. No
-other survivor was run by hand again.
+``chain-fields-test`` was added after the release commit for the
+conditioner's new survivor 97, so the release runs did not have it; it passes
+in the CI run above. No other survivor was run by hand again.

@@ -951,6 +951,16 @@ name the commit that followed them.
      - -
      - 0
      - -
+   * - release 1.2, CI in a clean clone, 33 min 2 s, 28.1 GB of memory and 14.3 GB of disk at most
+     - 4565456
+     - all levels, both revisions
+     - 42 steps passed, 0 open
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

@@ -27,7 +27,9 @@ with the same inputs (run record *Release 1.2*): SIGNOFF PASS with `--release`
 at `llr_cond`, `ldpc_dec`, `ibanda`, `ldpc_dec_final` and `ibanda_final`, flat
 timing of both modes passing in both revisions, the scan flush and reset
 simulations passing, and every own check passing, with exit status 0. Later
-commits add records, documents and one test only.
+commits add records, documents, one test and two fixes to the CI script. CI
+(`.ci/run`) passed all 42 steps in a clean clone of commit 4565456 with an
+empty home folder (run record *Release 1.2*, section *CI*).
 
 What release 1.2 changed against release 1.1:
 
