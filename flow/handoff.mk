@@ -25,6 +25,25 @@ handoff_constraints = $(wildcard constraints/$(1)_$(2).sdc constraints/$(1).sdc)
   $(if $(filter ibanda,$(1)),,constraints/partition_ports.sdc)
 handoff_run = $(PNR) $(FLOW_DIR)/$(1) > $(HANDOFF_WORK)/$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(2).log; exit 1)
 
+# SIGN-OFF'S TIMER
+# Parasitics and timing reports come from OpenROAD, as sign-off's do, and not from the router. The
+# router's extraction gives about 5% more wire capacitance, and its timer counts an output budget from
+# the reference register's early clock arrival where sign-off's takes the late one.
+HANDOFF_STA ?= openroad -no_init -exit -threads $(PNR_THREADS)
+handoff_sta_run = $(HANDOFF_STA) $(FLOW_DIR)/$(1) > $(HANDOFF_WORK)/$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(2).log; exit 1)
+
+# Flop views for the timer, without the condition on the clock gates' clock arc that stops the gated
+# registers' clock in the shift mode. Each copy must lose exactly one condition per clock gate.
+HANDOFF_LIBS := $(HANDOFF_WORK)/lib
+handoff_seq_libs = $(foreach vt,RVT LVT SLVT,$(HANDOFF_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+$(HANDOFF_LIBS)/asap7sc7p5t_SEQ_%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_%.lib
+	mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@.new
+	gates=$$(grep -c clock_gating_integrated_cell $<); dropped=$$(diff $< $@.new | grep -c '^<'); \
+	  test $$gates -gt 0 && test $$dropped -eq $$gates || { echo "$@: $$dropped conditions dropped for $$gates clock gates"; exit 1; }
+	mv $@.new $@
+
 # SRAM power that the drop analysis adds to each instance, in mW, as the level's limits give it
 handoff_macro_mw = $(shell $(PYTHON) -c 'import sys, tomllib; \
   print(" ".join(f"{name} {mw}" for name, mw in tomllib.load(open(sys.argv[1], "rb")).get("power", {}).get("macro_mw", {}).items()))' \
@@ -67,8 +86,9 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(call handoff_pnr,$(1))/$(1).lef | $(HANDOFF_DI
 
 # Parasitics, one extraction for all corners
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) &: \
-    $(call handoff_pnr,$(1))/10_final.odb $(FLOW_DIR)/handoff_spef.tcl | $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)
-	$(call handoff_env,$(1)) OUT=$(abspath $(HANDOFF_DIR)/$(1)) $(call handoff_run,handoff_spef.tcl,$(1)_spef)
+    $(call handoff_pnr,$(1))/10_final.odb $(FLOW_DIR)/handoff_spef.tcl $(FLOW_DIR)/handoff_read.tcl \
+    $(call handoff_lefs,$(1)) | $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)
+	$(call handoff_env,$(1)) OUT=$(abspath $(HANDOFF_DIR)/$(1)) $(call handoff_sta_run,handoff_spef.tcl,$(1)_spef)
 
 # Drop on both supplies at the typical corner. The top loads each partition with the power that the
 # partition's own report gives.
@@ -85,18 +105,18 @@ endef
 # Setup at the slow corner, which also writes the mode's SDC as it was read, and hold at the fast one
 define handoff_timing_rules
 $(HANDOFF_DIR)/$(1)/$(1)_$(2)_setup_slow.rpt $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc &: \
-    $(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(FLOW_DIR)/handoff_timing.tcl $(call handoff_constraints,$(1),$(2)) \
-    $(call handoff_lefs,$(1))
-	$(call handoff_env,$(1)) CORNER=slow MODE=$(2) SDC=$(abspath constraints/$(1)_$(2).sdc) \
+    $(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(FLOW_DIR)/handoff_timing.tcl $(FLOW_DIR)/handoff_read.tcl \
+    $(call handoff_constraints,$(1),$(2)) $(call handoff_lefs,$(1)) $(call handoff_seq_libs,SS)
+	$(call handoff_env,$(1)) CORNER=slow MODE=$(2) SDC=$(abspath constraints/$(1)_$(2).sdc) SEQ_LIB_DIR=$(abspath $(HANDOFF_LIBS)) \
 	  SPEF=$(abspath $(HANDOFF_DIR)/$(1)/$(1)_slow.spef) REPORT=$(abspath $(HANDOFF_DIR)/$(1)/$(1)_$(2)_setup_slow.rpt) \
-	  SDC_OUT=$(abspath $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc) $(call handoff_run,handoff_timing.tcl,$(1)_$(2)_slow)
+	  SDC_OUT=$(abspath $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc) $(call handoff_sta_run,handoff_timing.tcl,$(1)_$(2)_slow)
 
 $(HANDOFF_DIR)/$(1)/$(1)_$(2)_hold_fast.rpt: \
-    $(HANDOFF_DIR)/$(1)/$(1)_fast.spef $(FLOW_DIR)/handoff_timing.tcl $(call handoff_constraints,$(1),$(2)) \
-    $(call handoff_lefs,$(1))
-	$(call handoff_env,$(1)) CORNER=fast MODE=$(2) SDC=$(abspath constraints/$(1)_$(2).sdc) \
+    $(HANDOFF_DIR)/$(1)/$(1)_fast.spef $(FLOW_DIR)/handoff_timing.tcl $(FLOW_DIR)/handoff_read.tcl \
+    $(call handoff_constraints,$(1),$(2)) $(call handoff_lefs,$(1)) $(call handoff_seq_libs,FF)
+	$(call handoff_env,$(1)) CORNER=fast MODE=$(2) SDC=$(abspath constraints/$(1)_$(2).sdc) SEQ_LIB_DIR=$(abspath $(HANDOFF_LIBS)) \
 	  SPEF=$(abspath $(HANDOFF_DIR)/$(1)/$(1)_fast.spef) REPORT=$(abspath $$@) \
-	  $(call handoff_run,handoff_timing.tcl,$(1)_$(2)_fast)
+	  $(call handoff_sta_run,handoff_timing.tcl,$(1)_$(2)_fast)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level_rules,$(level))))
