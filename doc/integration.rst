@@ -47,8 +47,9 @@ SHA-256. ``make check-handoff`` repeats the check on a finished set.
      - ``final-LEVEL``, copied
    * - SPEF
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
-     - parasitics of the routed level. The kit's extraction rules hold a
-       single process model, so the three files are the same.
+     - parasitics of the routed level, extracted as sign-off extracts them.
+       The kit's extraction rules hold a single process model, so the three
+       files are the same.
      - ``handoff`` (``handoff_spef.tcl``)
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
@@ -122,6 +123,50 @@ its levels into ``build/final/LEVEL/pnr/`` (``HANDOFF_BUILD_final``).
 The base revision ships first. The final revision follows with the final RTL
 drop and replaces every view, but its LEF keeps the outline and pins of the
 base revision (see `Final drop`_).
+
+Timing figures
+--------------
+
+The SPEF, SDC and timing reports of every level come from sign-off's own
+extraction and timer. OpenROAD extracts the routed DEF with the kit's via
+resistances, and OpenSTA times it in one session for each mode and corner. The
+worst slack in the reports is therefore the signed-off figure, and that is the
+figure that holds. In the ``func`` mode it is as follows, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - base, setup at SS / hold at FF
+     - final, setup at SS / hold at FF
+   * - ``ldpc_dec``
+     - +18.11 / +9.51
+     - +7.29 / +9.83
+   * - ``llr_cond``
+     - +14.40 / +4.51
+     - the base's
+   * - ``ibanda``
+     - +9.86 / +8.19
+     - +13.03 / +9.76
+
+Sets whose ``MANIFEST.txt`` names a commit older than a7d6d4f were timed with
+the router's extraction and timer, and their reports differ from these figures
+by up to 17 ps (run record *Hand-off views*, section *Sign-off's extraction and
+timer*). Build such a set again before timing with it.
+
+Each partition is timed alone against its port budgets (444 ps on most ports),
+which count from the clock arrival at one reference register near the mean of
+its tree (``-reference_pin`` in the SDC). For an output port, OpenSTA takes the
+late arrival at that register. A timer that takes the early arrival and credits
+the clock path shared with the launching register reads the partitions' output
+ports 30 to 37 ps lower, and a few of them just below zero (-5.5 ps on one port
+of ``llr_cond``, -3.3 ps at worst on the final ``ldpc_dec``). The top's own
+output ``in0_tready`` reads 82 ps lower in the same way, and every top output
+stays positive. The partition budgets only split each path between two
+partitions. Every such path is timed from register to register in the flat
+timing, and through the partitions' timing views in the top's sign-off, and
+both pass. The chip times the block at its own pins through ``ibanda_*.lib``
+and does not see these budgets.
 
 Outline and pins
 ----------------
