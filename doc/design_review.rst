@@ -412,3 +412,89 @@ fail on a fault put into a copy of the patched RTL by hand.
        Interface note, section *Clocks, resets and modes*.
      - The top bench's resets last 20 to 80 cycles. A shorter reset is out
        of the specification and is not run.
+
+Egress reset ECO
+----------------
+
+The plan of release 1.3's egress reset ECO (plan, section *Egress reset ECO*)
+was read before its RTL was committed by a reviewer who had no part in it and
+had the requirements, the specification, the plan of the change and release
+1.2's RTL of the top's reset and egress path. The reviewer worked each reset's
+edges through both clock domains. Findings R13-1 to R13-6 are that reading.
+Runs are those of the patched copies' top benches (``make eco-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13-1
+     - In the base revision the completed-packet count took
+       ``accept && eg_tlast && current`` straight into its clock gate, and
+       ``accept`` holds the asynchronously asserted egress reset. A reset
+       inside the window of the edge that takes a last beat could step some
+       of the twelve count bits and not others, and the core side then
+       rewound to a wrong packet and released entries of packets never
+       accepted. The count outlives the egress reset.
+     - high
+     - Acceptance of a last beat is decided in one flop (``last_accepted``),
+       and a second flop (``count_last``) opens the count's gate an edge
+       later. The final revision already had the first flop (F5) and takes
+       the second one. Neither is cleared by an egress reset.
+     - ``test=reset_phases``, egress resets stepped across the egress period
+       in 5 ps steps, with every packet checked once and in order. The
+       window check on the output register in the same run.
+   * - R13-2
+     - The acceptance decision is made inside the top, a reset-tree delay
+       after the ``egress_rst_n`` pin, against the clock's own insertion
+       delay. The window around the pin edge within which a last beat may
+       count either way is therefore offset by their difference, which no
+       constraint bounds.
+     - medium
+     - None in this release. The interface note states that the window
+       follows the reset's arrival inside the block and that a receiver must
+       not take a beat while ``egress_rst_n`` is 0. Bounding it needs timed
+       reset arcs and a constraint from the pin to the acceptance flop.
+     - Open item in the README. Not simulated: the benches run without
+       delays.
+   * - R13-3
+     - The plan said every word that ``fifo_available`` shows holds a whole
+       beat. A core reset inside the window of the first ``core_clk`` edge
+       can leave the packetizer's output register partly cleared and still
+       write it at the next edge.
+     - low
+     - The argument now covers that write too. It becomes readable no
+       earlier than the pointer jump, so at the same edge as the core reset
+       on the read side, which then reads no more.
+     - The plan's argument, with the margin of 740.7 ps less a setup
+       window. ``test=reset_phases`` steps the fall across ``core_clk`` edges
+       as well.
+   * - R13-4
+     - The plan's costs said loading stops one edge later than in release
+       1.2. It stops two edges later (from e3, against none after the fall).
+     - low
+     - Corrected.
+     - Plan, section *Egress reset ECO*.
+   * - R13-5
+     - The plan did not say whether the two new synchronizer flops are
+       scanned.
+     - low
+     - They are scan flops and go into chain 62 of ``egress_clk``, as every
+       other ``bit_sync`` does. Only the flops of ``reset_sync`` stay off the
+       chains. The ECO stitches every new register in front of the nearest
+       chain register on its own clock.
+     - ``make sim-checks`` on the ECO layouts (scan shift through every
+       chain and the count of flops off the chains).
+   * - R13-6
+     - The interface gave no minimum width for ``egress_rst_n``. A pulse
+       shorter than a clear pin's minimum width could reset one of its two
+       synchronizers and not the other.
+     - low
+     - ``egress_rst_n`` must stay low for at least 2 rising edges of
+       ``egress_clk``. Interface note, section *Clocks, resets and modes*.
+     - A bench check on every egress reset of every top run, seen failing
+       with ``+egress_reset_edges=1``.

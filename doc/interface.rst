@@ -35,7 +35,8 @@ qualifies carry no reset. While ``scan_en`` is 1 the synchronizer output is
 held inactive. ``core_rst_n`` must stay low for at least 8 rising edges of a
 running ``core_clk``, so that the top's channel pipeline to ``u_cond`` (four
 stages, which take the reset one after another) is empty before the conditioner
-leaves its reset. A synchronizer releases its output at the second rising edge
+leaves its reset. ``egress_rst_n`` must stay low for at least 2 rising edges of
+a running ``egress_clk``, so that both of its synchronizers see it. A synchronizer releases its output at the second rising edge
 at which its reset input is 1, or at the third if the input rises within the
 setup and hold window of an edge, so a partition takes chain beats from the
 third rising edge of ``core_clk`` at which ``core_rst_n`` is 1. Levels leave
@@ -57,32 +58,77 @@ A core reset alone
   beat with ``tlast`` = 1, so that a codeword cut by the reset is never packed
   out of alignment. Configuration beats on stream 0 are still executed in that
   time. The power-on reset starts the same discard.
-* The egress side keeps running. A beat offered on ``eg_*`` stays offered until
-  it is accepted. If the packet it belongs to is still open after that beat, one
-  abort beat (``eg_tuser`` = 3, ``eg_tlast`` = 1) closes it. The egress FIFO is
-  emptied, and ``eg_tvalid`` stays 0 until the core side is out of reset again.
-  The next packet belongs to the new run, a response or result 0, so it
-  cannot start before the streams open.
+* The egress side keeps running and behaves as section *Egress through a
+  reset of one domain* states.
 
 An egress reset alone
 ~~~~~~~~~~~~~~~~~~~~~
 
 * The egress output register, the FIFO read pointer and the open-packet flag
-  are cleared, and ``eg_tvalid`` is 0 during the reset.
-* The reset is synchronized into the core domain, where it empties the FIFO and
-  rewinds the packetizer to the oldest packet whose last beat had not been
-  accepted on ``eg_*``. That packet and every later one are sent again from
-  their start. Reorder words, response entries and read credits are released
-  only when the last beat of their packet has been accepted, so nothing that
-  was offered is lost.
-* A beat is accepted at a rising edge of ``egress_clk`` only if ``egress_rst_n``
-  is still 1 at that edge. A packet whose last beat was accepted is therefore
-  never sent again, and one whose last beat was still on offer when the reset
-  fell is sent again whole. If ``egress_rst_n`` falls within the setup and
-  hold window of the edge, that beat may count either way.
+  are cleared. The reset is synchronized into the core domain, where it
+  empties the FIFO and rewinds the packetizer to the oldest packet whose last
+  beat had not been accepted on ``eg_*``. That packet and every later one are
+  sent again from their start. Reorder words, response entries and read
+  credits are released only when the last beat of their packet has been
+  accepted, so nothing that was offered is lost.
 * ``eg_tvalid`` stays 0 until both sides are out of reset and the core side has
   rewound. At the nominal clocks it is 0 at the first 15 rising edges of
   ``egress_clk`` at which ``egress_rst_n`` is 1.
+
+Egress through a reset of one domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every beat offered on ``eg_*`` is whole: ``eg_tdata``, ``eg_tlast`` and
+``eg_tuser`` of one beat exactly as the core side wrote it into the egress FIFO,
+or an abort beat (``eg_tuser`` = 3, ``eg_tlast`` = 1, ``eg_tdata`` = 0). A beat
+on offer stays on offer, unchanged, until it is accepted, unless an egress reset
+clears it. Packets leave whole and in order, and a packet cut by a core reset is
+closed by exactly one abort beat. This holds at any phase of a reset edge
+against ``egress_clk`` and ``core_clk``.
+
+Below, e1 is the first rising edge of ``egress_clk`` after the reset input falls
+(or rises), e2 the next, and so on. If the input changes within the setup and
+hold window of e1, every count is one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - a core reset alone
+     - an egress reset alone
+   * - loads from the FIFO
+     - whole beats written before the fall, at e1 and e2 only
+     - none from the fall on
+   * - output register
+     - a beat on offer at e3 stays until accepted, with ``eg_tready`` high at
+       once, with ``eg_tready`` low when it rises
+     - cleared at e1, ``eg_tvalid`` 0 from e1 through the reset
+   * - open packet
+     - one abort beat at the first edge from e3 on at which the register is
+       free, then waits for ``eg_tready`` like any beat
+     - dropped, and sent again from its start after the reset
+   * - after the rise
+     - the egress side leaves the core reset at e4, and the read side waits 7
+       more edges for the pointers to settle. The first beat offered is the
+       first beat of a new packet (a response or result 0).
+     - as above, at least 15 edges
+   * - first egress cycle after the reset ends
+     - nothing is offered that was not on offer before
+     - ``eg_tvalid`` is 0
+
+A beat is accepted at a rising edge of ``egress_clk`` only if ``egress_rst_n``
+is still 1 at that edge as the block's acceptance flop sees it. If the reset
+falls within that flop's window, the beat counts either way, but once. The
+window follows the reset's arrival inside the block, not the pin, so a receiver
+must not take a beat while ``egress_rst_n`` is 0. Between the fall of
+``egress_rst_n`` and e1 the port may show any value.
+
+Release 1.2 did not hold the first rule. Its egress side took the core reset
+as the synchronizer asserted it, asynchronously, to choose between a FIFO beat,
+an abort beat and no load, and the core side cleared the FIFO words at its own
+next edge. A core reset falling near an egress edge could leave a beat whose
+fields came from different choices, and it stayed on offer. Its abort beat was
+also loaded at e1.
 
 No port accepts a transfer while the logic behind it is in reset. ``eg_tready``
 is ignored while the egress side is in reset.
