@@ -24,25 +24,26 @@ final-src: $(FINAL_PATCH)
 	@echo "patch -d $(FINAL_STAGE) -p1 < $(FINAL_PATCH)"
 	@patch -d $(FINAL_STAGE) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(FINAL_PATCH) \
 	  || { echo "FINAL PATCH FAIL: $(FINAL_PATCH) does not apply to this tree"; exit 1; }
-	@$(final_sync)
+	@$(call copy_sync,$(FINAL_STAGE),$(FINAL_SRC))
 	rm -rf $(FINAL_STAGE)
 	$(PYTHON) eco/final_design.py --root $(FINAL_SRC) --out $(FINAL_BUILD) $(FINAL_DESIGNS)
 
 # A file of the copy is written only when its content changes, so that make in the copy rebuilds what the
 # patch or a later change of the tree touches, and nothing else. A file that the patch leaves as it is keeps
-# the tree's time stamp, so that it stands to the base build as it does in the tree.
-final_sync = cd $(FINAL_STAGE) && find . -type f | while read -r file; do \
-	  if cmp -s "$$file" "$(abspath $(FINAL_SRC))/$$file"; then continue; fi; \
-	  mkdir -p "$$(dirname "$(abspath $(FINAL_SRC))/$$file")"; \
+# the tree's time stamp, so that it stands to the base build as it does in the tree. $(1) is the stage and
+# $(2) the copy.
+copy_sync = cd $(1) && find . -type f | while read -r file; do \
+	  if cmp -s "$$file" "$(abspath $(2))/$$file"; then continue; fi; \
+	  mkdir -p "$$(dirname "$(abspath $(2))/$$file")"; \
 	  if cmp -s "$$file" "$(CURDIR)/$$file"; then \
-	    cp -p "$$file" "$(abspath $(FINAL_SRC))/$$file"; \
+	    cp -p "$$file" "$(abspath $(2))/$$file"; \
 	  else \
-	    cp "$$file" "$(abspath $(FINAL_SRC))/$$file"; \
+	    cp "$$file" "$(abspath $(2))/$$file"; \
 	  fi; \
-	  echo "final-src: $$file"; \
+	  echo "copy: $$file"; \
 	done && \
-	cd $(abspath $(FINAL_SRC)) && find . -path ./build -prune -o -type f -print | while read -r file; do \
-	  [ -e "$(abspath $(FINAL_STAGE))/$$file" ] || { rm "$$file"; echo "final-src: removed $$file"; }; \
+	cd $(abspath $(2)) && find . -path ./build -prune -o -type f -print | while read -r file; do \
+	  [ -e "$(abspath $(1))/$$file" ] || { rm "$$file"; echo "copy: removed $$file"; }; \
 	done
 
 # BENCHES
