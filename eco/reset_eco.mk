@@ -152,6 +152,21 @@ eco-flow:
 
 eco-handoff: eco-handoff-base eco-handoff-final
 
+# RELEASED RTL
+# The base copy's bench on release 1.2's RTL, with every RTL file that the patch touches taken back from
+# the tree. reset_phases must fail here: the target passes when the run's verdict is BENCH FAIL.
+ECO_RTL_FILES = $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' eco/egress_reset.patch)
+.PHONY: eco-bench-released
+eco-bench-released: eco-src-base
+	rm -rf $(ECO_BUILD)/released
+	mkdir -p $(ECO_BUILD)/released
+	cp -a $(call eco_src,base) $(ECO_BUILD)/released/src
+	$(foreach file,$(ECO_RTL_FILES),cp $(file) $(ECO_BUILD)/released/src/$(file) &&) true
+	( cd $(ECO_BUILD)/released/src && $(SIM) $(SIM_OPTIONS) -f tb/ibanda/ibanda_tb.f --top ibanda_tb +test=reset_phases ) \
+	  > $(ECO_BUILD)/released/reset_phases.log 2>&1 || true
+	grep -E '^(load window|run reset_phases)' $(ECO_BUILD)/released/reset_phases.log
+	grep -E '^BENCH (PASS|FAIL)' $(ECO_BUILD)/released/reset_phases.log | sort -u | grep -qx 'BENCH FAIL'
+
 # Both revisions run to their end, and the target fails if either failed
 eco-checks:
 	@status=0; \
