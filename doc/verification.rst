@@ -1398,3 +1398,133 @@ pass unchanged: the nine conditioner runs and the top's twelve runs with the
 medium and long workload runs in the event simulator by hand, and the
 sign-off bench check in Verilator. In reset it is covered by
 ``make cond-reset-test`` (section *Partition benches*).
+
+Release 1.3
+-----------
+
+Release 1.3 puts the egress reset fix onto the released tops as an ECO. The
+released RTL and benches stay as they were, and the fix and its test are the
+patches ``eco/egress_reset.patch`` and ``eco/egress_reset_final.patch``,
+which ``make eco-bench`` applies to copies of the tree before running the top
+bench there.
+
+Reset phases
+~~~~~~~~~~~~
+
+``test=reset_phases`` (patched top bench) steps 1,028 resets across the
+egress period in 5 ps steps: core resets and egress resets alone, each with
+``eg_tready`` high and low, falls and rises in different orders, and extra
+points on an egress edge, 1, 49, 50 and 51 ps before one, on a ``core_clk``
+edge and 1 ps before one. Every fall comes in mid-traffic, with a result
+packet under way. Every reset change is a nonblocking assignment, so a change
+on an edge acts just after it. After each reset the recorded egress edges are
+held to the interface note's counts (section *Egress through a reset of one
+domain*): no FIFO beat loaded from e3 on, exactly one abort beat at the first
+free edge from e3 on, nothing new in the first egress cycle after a core
+reset, a new packet first, and ``eg_tvalid`` 0 from e1 of an egress reset for
+15 edges after it. A fall inside the window may count one edge later. The
+monitor and the scoreboard check every beat as in every run.
+
+Zero-delay simulation cannot mix the bits of one edge, so
+``tb/ibanda/egress_window_check.sv`` is bound into ``top_egress_out`` and
+models the flops' window. It misses a beat as mixed when ``fifo_read``,
+``send_abort``, ``abort_next``, ``core_reset_egress_n`` or ``fifo_data``
+changes less than 50 ps (``LOAD_WINDOW_PS``, a setup and hold allowance of
+ASAP7 flops at SS) before an egress edge at which the register loads. Changes
+launched by that edge's own time step are not counted. A change from an egress
+reset is excused, but the register must then be cleared at the next edge. The
+checker reaches inside the design, so it is listed in ``tb/ibanda/bench.f``
+only, and ``reset_phases`` is not a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - verdict
+     - misses
+     - mixed beats
+     - load controls inside the window
+   * - release 1.2 (``make eco-bench-released``)
+     - BENCH FAIL
+     - 268
+     - 11
+     - 22
+   * - base with the patch
+     - BENCH PASS
+     - 0
+     - 0
+     - 0
+   * - final revision with both patches
+     - BENCH PASS
+     - 0
+     - 0
+     - 0
+
+On release 1.2 the 11 mixed beats are the core resets with ``eg_tready``
+high that fall 1 to 49 ps before an egress edge, for example "mixed beat in
+core reset 502 (eg_tready high), falling 1249 ps after an egress_clk edge ...
+core_reset_egress_n abort_next send_abort fifo_read changed 1 ps before the
+egress_clk edge". The other 257 misses are the abort beat loaded at e1 in every
+core reset with ``eg_tready`` high. Both revisions' other twelve top runs pass
+with the patches, the workload at 2,542 Mbit/s.
+
+Reset widths
+~~~~~~~~~~~~
+
+The top bench misses any core reset shorter than 8 rising edges of
+``core_clk`` and any egress reset shorter than 2 of ``egress_clk``, the power-on
+reset included. ``+core_reset_edges=N`` and ``+egress_reset_edges=N`` set the
+length of every reset of a run: ``test=core_reset`` with N = 4 and N = 7 fails
+("core_rst_n was low for 4 rising edges of core_clk, at least 8 required"),
+N = 8 passes, and ``test=egress_reset`` with N = 1 fails.
+
+Survivors
+~~~~~~~~~
+
+Decoder mutant 27, conditioner mutant 99 (release 1.1's 98) and conditioner
+mutant 97 kept their numbers in this release's draws. Each is caught by the
+partition benches, with and without this release's changes, by its own
+``mutants/runs/NUMBER.log.cmd``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - partition runs that fail
+     - new directed check
+   * - 27
+     - bit 0 of the unload's in-flight sum inverted (``dec_unload.sv:148``)
+     - ``long`` (48 errors), ``merge`` (25)
+     - ``long`` unloads two codewords under bursts of saturated upstream
+       traffic and fails with fewer than 8 bursts against the unload. 185
+       errors with the mutant.
+   * - 99
+     - slot compare of ``done0_slot`` against the constant slot, bit 0
+       inverted (``cond_slots.sv:113``)
+     - ``profile`` (18 misses), ``random`` (12)
+     - ``same_cycle`` completes a medium codeword in slot 3 while stream 1
+       holds a short one open in slot 2, with grants held. 81 misses with the
+       mutant, and it passed before.
+   * - 97
+     - ``cw_out_last`` set on a response beat (``llr_cond.sv:509``)
+     - ``pilot``, ``credits``, ``reset``, ``profile``, ``config``, ``random``
+     - none needed. The configuration-beat miss now prints ``last``.
+
+These mutants do not survive because of an undecided proof. They survive in
+release runs because a release counts the design's own bench alone, which at
+both partitions is the top bench, while the partition benches are extra
+benches that count only outside a release. The top bench does not catch 27 or
+99. Mutant 97 cannot be seen at the top at all: ``cw_last`` on the chain after
+``u_dec3`` has no reader in the top, and the decoders read ``cw_in_last`` only
+with their own sub-blocks. So 27 and 99 stay release survivors until the top
+bench gets tests for them, and 97 is argued harmless at the block's ports.
+The decoder's and the conditioner's mutant counts did not change (30 of 30 and
+19 of 20, 28 of 30 and 17 of 20).
+
+This also explains release 1.2's two verdicts for the same layouts. Its
+record runs (``--record``, in the working tree) counted the partition benches
+and caught 27 and 99, and its release runs (``--release``, in the clean clone)
+did not count them. Both kinds ran one level at a time through ``make
+signoff``, each whole sign-off run alone on the machine and after every layout
+had been built, with the mutants inside each run.
