@@ -13,6 +13,20 @@ ibanda,setup_slack_ns,0.009859
 ibanda,synth_cells,12710
 ibanda,timed_endpoints,27755
 ibanda,wire_length_um,304753
+ibanda_eco,bench_throughput_mbps,2542
+ibanda_eco,cell_area_um2,3255.58
+ibanda_eco,core_area_um2,267462
+ibanda_eco,die_area_um2,267462
+ibanda_eco,excepted_endpoints,766
+ibanda_eco,exceptions,10
+ibanda_eco,hold_slack_ns,0.008583
+ibanda_eco,max_delays_ns,53.7035
+ibanda_eco,period_ns,0.7407
+ibanda_eco,power_mw,470.707
+ibanda_eco,setup_slack_ns,0.011119
+ibanda_eco,synth_cells,12566
+ibanda_eco,timed_endpoints,27770
+ibanda_eco,wire_length_um,306008
 ibanda_final,bench_throughput_mbps,2540
 ibanda_final,cell_area_um2,3280.89
 ibanda_final,core_area_um2,267462
