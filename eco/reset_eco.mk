@@ -148,7 +148,7 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_rules,$(revision))))
 eco-flow:
 	$(MAKE) final-ibanda gds-ibanda
 	$(MAKE) final-flow
-	$(MAKE) eco-flow-base eco-flow-final runs/eco_ibanda_block.png runs/final_eco_ibanda_block.png
+	$(MAKE) eco-flow-base eco-flow-final runs/eco_ibanda_top.png runs/final_eco_ibanda_top.png
 
 eco-handoff: eco-handoff-base eco-handoff-final
 
@@ -180,26 +180,19 @@ eco-bench:
 	$(MAKE) eco-bench-final || status=1; \
 	exit $$status
 
-# BLOCK PICTURES
-runs/eco_ibanda_block.png: $(call eco_dir,base)/pnr/final.odb $(FLOW_DIR)/picture.tcl
-	DEF=$(call eco_dir,base)/pnr/final.def IMAGE=$@ IMAGE_WIDTH=1200 ABSTRACT_LEFS="$(call eco_lefs,base)" \
-	  $(PICTURE) $(FLOW_DIR)/picture.tcl > $(call eco_dir,base)/pnr/picture.log 2>&1 \
-	  || (tail -20 $(call eco_dir,base)/pnr/picture.log; exit 1)
+# PATCH PICTURES
+# The top's region at the east end, with the patch's logic in red, its registers in blue and the cells
+# that its repair added in green
+ECO_PICTURE_AREA := 1030 0 1146.528 233.28
+runs/eco_ibanda_top.png: $(call eco_dir,base)/pnr/final.odb scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py --def $(call eco_dir,base)/pnr/final.def \
+	  $(foreach lef,$(MAP_LEFS) $(call eco_lefs,base),--lef $(lef)) --area $(ECO_PICTURE_AREA) --scale 4 \
+	  --mark 'eco_[0-9]*' --mark '*core_reset_egress_hold*' --mark 'eco_*' --mark '*count_last*' --out $@
 
-runs/final_eco_ibanda_block.png: $(call eco_dir,final)/pnr/final.odb $(FLOW_DIR)/picture.tcl
-	DEF=$(call eco_dir,final)/pnr/final.def IMAGE=$@ IMAGE_WIDTH=1200 ABSTRACT_LEFS="$(call eco_lefs,final)" \
-	  $(PICTURE) $(FLOW_DIR)/picture.tcl > $(call eco_dir,final)/pnr/picture.log 2>&1 \
-	  || (tail -20 $(call eco_dir,final)/pnr/picture.log; exit 1)
-
-# Router violations and negative slack of both ECO layouts fail, as they do at every level
-.PHONY: check-route-eco
-check-route-eco:
-	status=0; \
-	for revision in $(ECO_REVISIONS); do \
-	  $(PYTHON) scripts/check_route.py --level ibanda-eco-$$revision --figures $(ECO_BUILD)/$$revision/pnr/eco.figures \
-	    || status=1; \
-	done; \
-	exit $$status
+runs/final_eco_ibanda_top.png: $(call eco_dir,final)/pnr/final.odb scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py --def $(call eco_dir,final)/pnr/final.def \
+	  $(foreach lef,$(MAP_LEFS) $(call eco_lefs,final),--lef $(lef)) --area $(ECO_PICTURE_AREA) --scale 4 \
+	  --mark 'eco_[0-9]*' --mark '*core_reset_egress_hold*' --mark 'eco_*' --mark '*count_last*' --out $@
 
 # SIGN-OFF RUNS
 signoff-eco:

@@ -94,10 +94,14 @@ def main():
     parser.add_argument("--congestion", help="the global router's congestion report")
     parser.add_argument("--mark", action="append", default=[], help="a name pattern drawn in its own colour")
     parser.add_argument("--scale", type=float, default=5.0, help="pixels a micrometre")
+    parser.add_argument("--area", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the window drawn, in micrometres, in place of the whole die")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     die, cells = read_def(args.def_path)
+    if args.area:
+        die = args.area
     sizes = read_sizes(args.lef)
     scale = args.scale
     width = int((die[2] - die[0]) * scale) + 1
@@ -107,7 +111,8 @@ def main():
     def fill(x0, y0, x1, y1, colour):
         left, right = int((x0 - die[0]) * scale), int((x1 - die[0]) * scale) + 1
         top, bottom = height - int((y1 - die[1]) * scale) - 1, height - int((y0 - die[1]) * scale)
-        image[max(top, 0):max(bottom, 0), max(left, 0):max(right, 0)] = colour
+        if right > 0 and bottom > 0:
+            image[max(top, 0):bottom, max(left, 0):right] = colour
 
     unknown = set()
     for layer in ("macro", "cell", "mark"):
