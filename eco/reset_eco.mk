@@ -78,6 +78,7 @@ $(call eco_dir,$(1))/pnr/final.odb: $(call eco_dir,$(1))/pnr/eco.sum
 	  /usr/bin/time -v $(PNR) $(FLOW_DIR)/eco_functional.tcl > $(call eco_dir,$(1))/pnr/eco.log 2>&1 \
 	  || (tail -20 $(call eco_dir,$(1))/pnr/eco.log; exit 1)
 	ln -f $(call eco_dir,$(1))/pnr/final.odb $(call eco_dir,$(1))/pnr/10_final.odb
+	ln -f $(call eco_dir,$(1))/pnr/final.def $(call eco_dir,$(1))/pnr/10_final.def
 
 $(call eco_dir,$(1))/pnr/final.gds: $(call eco_dir,$(1))/pnr/final.odb $(FLOW_DIR)/gds.py
 	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd routed_def=$(call eco_dir,$(1))/pnr/final.def -rd gds=$$@ \
@@ -89,7 +90,8 @@ eco-flow-$(1): $(call eco_dir,$(1))/pnr/final.gds
 # OWN CHECKS
 # Flat timing of the block in both modes at both corners, on a build folder of links (below), and the
 # reset and scan flush simulations in the patched copy. Make in the copy takes every routed layout as it
-# stands (-o), so that it never starts a layout run there.
+# stands (-o), so that it never starts a layout run there. The ECO stage leaves its database also under
+# the names of the flow's last stage, which these checks read.
 eco-checks-$(1): eco-layout-$(1)
 	status=0; \
 	$(MAKE) flat-timing BUILD=$(call eco_dir,$(1))/layout || status=1; \
