@@ -124,6 +124,14 @@ The base revision ships first. The final revision follows with the final RTL
 drop and replaces every view, but its LEF keeps the outline and pins of the
 base revision (see `Final drop`_).
 
+Release 1.3 replaces the top of each revision by its egress reset ECO, which
+changes no partition, no pin and no released cell's place. ``make
+eco-handoff`` writes the two sets into ``build/handoff/eco/`` and
+``build/handoff/final_eco/``, from a build folder of links in which the
+released partitions stand beside the ECO's top (``HANDOFF_BUILD_eco`` and
+``HANDOFF_BUILD_final_eco``). The partitions' views in them equal release
+1.2's.
+
 Timing figures
 --------------
 
@@ -239,7 +247,8 @@ Resets
 synchronizes each of them at every level, so the chip can drive them from any
 source and release them at any time. Either reset can be asserted alone, and
 the block's behaviour for each is given in the interface note, section *Clocks,
-resets and modes*.
+resets and modes*, and at the egress edge by edge in section *Egress through a
+reset of one domain*.
 
 * Hold a reset low for at least 16 cycles of each clock, with both clocks
   running. Each reset also crosses into the other clock domain, and every
@@ -249,6 +258,10 @@ resets and modes*.
   must wait for ``tready``.
 * While ``scan_en`` is 1 the synchronizers hold their outputs inactive, so a
   reset has no effect during shifting.
+* A receiver on ``eg_*`` must not take a beat while ``egress_rst_n`` is 0. The
+  block decides whether a last beat was taken at an internal flop, whose
+  window lies a reset-tree delay after the pin, so a last beat taken within
+  that delay of the reset's fall may be sent again after the reset.
 
 Power
 -----
