@@ -260,8 +260,10 @@ reset of one domain*.
   reset has no effect during shifting.
 * A receiver on ``eg_*`` must not take a beat while ``egress_rst_n`` is 0. The
   block decides whether a last beat was taken at an internal flop, whose
-  window lies a reset-tree delay after the pin, so a last beat taken within
-  that delay of the reset's fall may be sent again after the reset.
+  window lies a reset-tree delay after the pin. Within that delay of the
+  reset's fall the block may count a last beat that the receiver did not take,
+  which loses that packet, or send again one that it took (review row R13-2,
+  open).
 
 Power
 -----

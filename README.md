@@ -11,116 +11,71 @@ and the top `ibanda`, with 74 SRAM macros.
 
 ![The block: the conditioner at the west, 764 rows tall, four decoders 784 rows tall, the top's logic and reorder SRAMs at the east](runs/ibanda_block.png)
 
-**The block is signed off:** a clean checkout of release 1.2 (commit 0dab919)
-gives SIGNOFF PASS at all five levels with the release bars, and every own
-check passes in both revisions. The plan's ingress aim of +20 ps and its 15 ps
-for the ingress registers' clock stay open (see *Open items*); neither is a
-check of sign-off or of the project's scripts.
+**Release 1.3 is ECO_STATUS**
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 0dab919. It brings the conditioner into its utilization
-band by a change of its transfer path, inside release 1.0's block, whose die,
-pins and pin order it keeps exactly. A clone in an empty folder ran `make signoff` at that commit from 06:31 to
-08:26 UTC on 24 December 2026, after its layouts had been built from a commit
-with the same inputs (run record *Release 1.2*): SIGNOFF PASS with `--release`
-at `llr_cond`, `ldpc_dec`, `ibanda`, `ldpc_dec_final` and `ibanda_final`, flat
-timing of both modes passing in both revisions, the scan flush and reset
-simulations passing, and every own check passing, with exit status 0. Later
-commits add records, documents, one test and two fixes to the CI script. CI
-(`.ci/run`) passed all 42 steps in a clean clone of commit 4565456 with an
-empty home folder (run record *Release 1.2*, section *CI*).
+Release 1.3 fixes a fault at the egress as an ECO on release 1.2's routed top
+of each revision, so that the chip's floorplan keeps the released block. A
+core reset falling near an `egress_clk` edge could leave a mixed beat on
+offer, because the egress side took the asynchronously asserted reset straight
+into the choice of what its output register loads, and the core side cleared
+the FIFO words at its own edge (plan, section *Egress reset ECO*; interface
+note, section *Egress through a reset of one domain*).
 
-What release 1.2 changed against release 1.1:
+* The core reset reaches the egress side through two more flops, the FIFO
+  words lose their reset, and the completed-packet count steps from a second
+  flop behind the one that decides a last beat's acceptance (review row
+  R13-1, a fault of the same kind on the egress reset). The change is
+  `eco/egress_reset.patch` against the base sources and
+  `eco/egress_reset_final.patch` against the final revision's, after
+  `eco/final.patch`. The released RTL, scripts and benches stay as they were,
+  so `make` still builds release 1.2's layouts byte for byte.
+* The patched top bench's `reset_phases` steps 1,028 core and egress resets
+  across the egress period in mid-traffic and checks every offered beat. It
+  fails on release 1.2's RTL (268 misses, 11 mixed beats, `make
+  eco-bench-released`) and passes on both patched revisions, whose other
+  twelve top runs pass too (`make eco-bench`).
+* The ECO stage (`make eco-flow`, `flow/eco_functional.tcl`) synthesizes the
+  patched top, derives the changed cones from the two netlists
+  (`scripts/eco_cones.py`), copies them into the released database, sweeps
+  the dead gates, places the new cells with every released cell locked, and
+  routes, repairs and fills incrementally. The databases that carry the ECO
+  are `build/eco/base/pnr` and `build/eco/final/pnr` (`final.odb`, `final.def`,
+  `final.v`, `final.gds`). The partitions are release 1.2's, GDS included.
+* `signoff/ibanda_eco.toml` and `signoff/ibanda_final_eco.toml` sign off each
+  ECO against its released top (`[frozen]`: outline, ports, pins, pin order,
+  placement, clock tree), with equivalence proved against the patched RTL.
+* The top bench now flags a core reset shorter than 8 `core_clk` edges and an
+  egress reset shorter than 2 `egress_clk` edges (review row R13-6).
+* The hand-off's parasitics and timing reports now come from OpenROAD as
+  sign-off's do, and equal sign-off's slack to 0.01 ps. The router's extraction
+  had read about 5% more wire capacitance, and its timer an output budget from
+  the early clock arrival (run record *Hand-off views*, section *Sign-off's
+  extraction and timer*). Sign-off's figures are the ones that hold.
+* The partition benches got directed checks for decoder mutant 27 and
+  conditioner mutant 99. Both were already caught by the partition benches;
+  they survive release runs because a release counts only the top bench
+  (verification note, section *Release 1.3*).
 
-* The conditioner drives its codeword chain from an output register that
-  copies the chain register, so the layout can keep the output registers
-  beside the `cw_out_*` pins and give the wire from the transfer engine a
-  whole cycle (plan, section *Chain output stage*). Every chain beat leaves
-  one cycle later; the transfer still takes 743 cycles for a long codeword,
-  and the workload gives 2,542 Mbit/s. The engine rotates whole groups of
-  four LLRs, because every code's Z is a multiple of four. The change was
-  reviewed before its RTL was written (design review, C1 to C9).
-* The conditioner is drawn 764 rows tall (194.832 x 206.28 um), with the
-  transfer engine in a 21.6 um channel between its lower and upper macro
-  stacks, stream 0 entering across its north edge and stream 1 across its
-  south edge. It reaches 62.3% of its rows against 60 to 64% (run record
-  *Conditioner floorplan*, section *Output register stage*, with a
-  congestion map of each of the twelve outlines judged). Every outline builds
-  again with `make FLOORPLAN_llr_cond=NAME`.
-* The decoder's grid adds one M5 strap pair beside each inner macro column's
-  pin edge, where the rails of the central column were fed from one end only.
-  The hand-off's vectorless drop of the final decoder fell from 1.66% to
-  0.94% on VDD and 1.07% on VSS at 0.1 input activity (run record *Hand-off
-  views*).
-* The top sizes its ingress port buffers for the longer wires to the
-  conditioner's north and south pins.
-* `core_rst_n` must stay low for at least 8 core clock edges (interface note).
-* `make cond-reset-test` checks that every `cw_out_*` port reads 0 in a reset
-  with beats on the chain.
-* The hand-off views of both revisions were built again from the release
-  commit (`make handoff`, run record *Hand-off views*).
+| ECO figure | base | final | run |
+|---|---|---|---|
+| setup at SS, sign-off (release 1.2) | +11.1 ps (+9.9) | FINAL_SETUP | record runs |
+| hold at FF, sign-off (release 1.2) | +8.6 ps (+8.2) | FINAL_HOLD | record runs |
+| flat timing, func: setup at SS, hold at FF | +5.99 / +10.07 ps | FINAL_FLAT | `make eco-checks` |
+| released cells moved | 0 | 0 | sign-off `frozen` |
+| released cells swept | 282 | 280 | sign-off `frozen` |
+| cells added (patch, repair) | 407 | FINAL_ADDED | sign-off `frozen` |
+| nets routed again | 1,084 | FINAL_NETS | sign-off `frozen` |
+| clock tree | 4 sinks added | 3 sinks added | sign-off `frozen` |
+| throughput on the workload | 2,542 Mbit/s | FINAL_TPUT | sign-off `bench` |
+| power on the workload (estimate) | 470.7 mW | FINAL_POWER | sign-off `power` |
+| static IR drop (estimate) | 0.71% | FINAL_IR | sign-off `ir` |
+| scan | 63 chains, 8 flops off them (the reset synchronizers) | FINAL_SCAN | `make eco-checks` |
 
-## Release 1.1
-
-Release 1.1 is commit ea70d9c. It recovers the decoder's area inside the block
-of release 1.0, whose die, pins and pin order it keeps exactly. To rebuild it,
-clone the repository, `git checkout ea70d9c` and run `make signoff` there. It was rebuilt
-from a clean clone of that commit with one command, `make signoff` (run record
-*Release 1.1*), which laid out every level of both revisions, ran one whole
-sign-off run of each level with the release bars, and ran flat timing and the
-project's own checks in both revisions. It ran from 22:50 to 01:10 UTC on 23
-and 24 December 2026: SIGNOFF PASS at all five levels (`llr_cond`, `ldpc_dec`
-and `ibanda`, and the final revision's `ldpc_dec_final` and `ibanda_final`),
-both modes of flat timing, the scan flush and reset simulations passing in
-both revisions, and every own check passing but the conditioner's utilization,
-which ended the command in a failure. Later commits add records and documents
-only.
-
-What release 1.1 changed against release 1.0:
-
-* The top keeps its 197 ingress port buffers out of hold repair, so the
-  ingress paths are padded for hold in the conditioner alone, as its budget
-  assumes. The block's clock was already balanced: the top's tree reaches
-  each partition's clock pin at the block's mean latency less the
-  partition's insertion delay, at both corners, and the conditioner's
-  ingress registers sit within 15 ps of the block's mean arrival (plan,
-  section *Target latencies*; run record *Flat timing of the block*, section
-  *Clock at the registers*). Flat ingress setup at SS went from +5.20 ps to
-  +31.92 ps in the base and +25.30 ps in the final revision,
-  with hold met at FF.
-* The base decoder is drawn 784 rows tall (205.956 x 211.68 um), as the
-  final revision's decoder already was, and reaches 52.3% of its rows
-  against 50 to 54% (run record *Decoder outline*, section *The base in 784
-  rows*). The final revision's decoder keeps the base decoder's outline and
-  pins, and reaches 56.0% against 54 to 58%.
-* The block's 463 pins are placed from a table written from the top's
-  floorplan of release 1.0 (`make block-pins`). Left to the pin placer, 167
-  of them had moved with the redrawn decoder. The top's sign-off run of each
-  revision compares its outline, ports, pins and pin order with that
-  floorplan, rebuilt by `make release-reference` from commit ecb890b.
-* Utilization has one definition (plan, section *Utilization*): one band a
-  level, which the routed design must meet and the placed design must not
-  exceed. Every own check and sign-off goal uses it.
-* `make signoff` also runs the final revision's flat timing, scan flush and
-  reset simulations, `check-final` and the clock-gating check in the patched
-  copy, and fails when any part fails.
-* Six shorter conditioner outlines (764 rows) were laid out and judged at
-  placement and global route. One routed, at 61.3%, and missed the output
-  budget of the codeword chain by 40 ps (164 ps after repair); the
-  conditioner keeps the 816-row outline of release 1.0, byte for byte (run
-  record *Conditioner floorplan*, section *Shorter outlines*).
-
-## Release 1.0
-
-Release 1.0 is commit ecb890b (run record *Release 1.0*). Its README opened
-with "The base revision is signed off at every level", but its own
-`check-utilization-band` failed on the conditioner (49.3%) and the base
-decoder (48.2%), so by the requirements' definition release 1.0 was not
-signed off either. To rebuild it, clone the repository, `git checkout
-ecb890b` and run `make signoff` there. `make release-reference` rebuilds it
-from its commit into `build/release-1.0/src` as far as the top's floorplan,
-which the top's sign-off run of release 1.1 reads.
+Releases 1.2 (0dab919), 1.1 (ea70d9c) and 1.0 (ecb890b) each rebuild from a
+clone at their commit with `make signoff`. Their records are the run records
+*Release 1.2*, *Release 1.1* and *Release 1.0*.
 
 ## RTL freeze
 
@@ -222,18 +177,25 @@ open or weak:
   with the decoder's new grid the top was laid out again and gave +14.24 ps.
   The budget, margins and tree were left as they are, because a tighter
   budget only turns more of the window into hold cells inside `u_cond`.
-* Decoder survivor 27 and conditioner survivor 98 of release 1.1's draws still
-  have no test at the top level, and the benches are locked. Both survive
-  again in release 1.2's release runs (98 as 99), while the record runs of
-  the same layouts caught them, so their verdict depends on the run's random
-  start. The release run of the conditioner also left a new survivor, 97,
-  which sets `cw_out_last` on a response beat; `make chain-fields-test`,
-  added after the release commit, catches it (verification note, *Release
-  1.2*).
-* A core reset whose edge falls near a clock edge can leave a mixed beat on
-  offer at the egress, because the reset steers which beat is loaded into the
-  egress registers and does not clear them. It was found by reading the RTL
-  and has no test.
+* Decoder mutant 27 and conditioner mutant 99 survive release runs, which
+  count the top bench alone, while the partition benches catch both. The top
+  bench has no test for them yet. Conditioner mutant 97 (`cw_out_last` on a
+  response beat) cannot be seen at the block's ports: `cw_last` after
+  `u_dec3` has no reader (verification note, section *Release 1.3*).
+* Review row R13-2: the block decides whether a last beat was accepted at
+  an internal flop, a reset-tree delay after the `egress_rst_n` pin, so the
+  window in which such a beat counts either way is offset from the pin by an
+  amount that no constraint bounds. The interface note says so, and that a
+  receiver must not take a beat while `egress_rst_n` is 0. It is not
+  simulated, because the benches run without delays.
+* The ECO's repair pads about 200 hold endpoints a revision, mostly the FIFO
+  words' inputs, which now come from the packetizer's register through one
+  inverter (run record *Egress reset ECO*).
+* The hand-off's LEF and Liberty views, its flat timing and its drop analysis
+  are still the router's. Laypnr reads an output budget from the early clock
+  arrival, under which one `llr_cond` output reads -5.5 ps and a few final
+  decoder outputs -3.3 ps; every such path passes flat and in the top's
+  sign-off (integration note, section *Timing figures*).
 * Power, IR drop and every timing path through an SRAM rest on the SRAMs'
   typical-only views, so those figures are estimates.
 * The DRC deck runs on a draw of windows, as sign-off chooses them. The kit
@@ -244,8 +206,8 @@ open or weak:
 * The conditioner's transfer takes 743 cycles for a long codeword against the
   planned 540. It limits no code's throughput (run record *Throughput on every
   code*).
-* A core reset shorter than 8 core clock edges is out of the specification and
-  is not run.
+* Resets shorter than 8 `core_clk` or 2 `egress_clk` edges are out of the
+  specification. The top bench flags them, and no run applies one.
 * Two whole sign-off runs side by side were stopped by the kernel for want
   of memory (47 GB). `make signoff` runs one level at a time.
 * The outlines of release 1.2 were judged in scratch builds that were not
@@ -259,7 +221,7 @@ Everything is rebuilt from the committed files by `make`, into `build/`:
 | command | what it does |
 |---|---|
 | `make ci` | the CI run: benches with coverage through sign-off, own tests, every level from synthesis through detailed routing and GDS, flat timing, the early sign-off checks, the layout, clock-gating and scan checks, mutants and equivalence |
-| `make signoff` | every level of both revisions to GDS, release 1.0's floorplan (`make release-reference`), a whole sign-off run of each level of both revisions, and flat timing and the project's own checks in both; it fails when any part fails |
+| `make signoff` | every level of both revisions and both ECOs to GDS, release 1.0's floorplan (`make release-reference`), a whole sign-off run of each of the seven configurations, and flat timing and the project's own checks in both revisions and both ECOs; it fails when any part fails |
 | `make final-LEVEL` | one base level through routing (`ldpc_dec`, `llr_cond`, then `ibanda`) |
 | `make signoff-LEVEL` | a whole sign-off run of one base level |
 | `make final-flow` | the final revision's levels through routing, GDS and views, in `build/final/src` |
@@ -278,6 +240,12 @@ Everything is rebuilt from the committed files by `make`, into `build/`:
 | `make chain-fields-test` | `cw_out_last` only on LLR sub-blocks, over the conditioner bench's `config` and `random` runs |
 | `make FLOORPLAN_llr_cond=NAME final-llr_cond` | one of the conditioner's outlines of `flow/llr_cond/floorplans.tcl` (use its own `BUILD=` folder) |
 | `make congestion-map-LEVEL` | the cells before global routing and the router's overflowing gcells, as a picture in the level's build folder |
+| `make eco-flow` | the egress reset ECO of both revisions on their released tops, in `build/eco/base` and `build/eco/final`, with pictures of the top's region |
+| `make eco-bench` | the patched top bench of both revisions, `reset_phases` included |
+| `make eco-bench-released` | `reset_phases` on release 1.2's RTL, which must fail |
+| `make eco-checks` | flat timing, reset simulation and scan flush on both ECO layouts |
+| `make signoff-eco`, `make signoff-final-eco` | a whole sign-off run of each ECO |
+| `make eco-handoff` | the hand-off views of both ECO revisions into `build/handoff/eco` and `build/handoff/final_eco` |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. It fails
 on a router violation or negative slack at any level, and on any failed step,
