@@ -48,21 +48,24 @@ copy_sync = cd $(1) && find . -type f | while read -r file; do \
 
 # BENCHES
 # Each run goes to its end. A run passes when the simulator exits with 0 (no failed assertion), BENCH PASS
-# is its last verdict and no BENCH FAIL came before it.
-final_runs = status=0; \
-	mkdir -p $(FINAL_LOGS); \
-	for test in $(2); do \
-	  log=$(abspath $(FINAL_LOGS))/$(1)_$$test.log; \
-	  ( cd $(FINAL_SRC) && $(SIM) $(SIM_OPTIONS) -f $(3) --top $(1) +test=$$test ) > $$log 2>&1; \
+# is its last verdict and no BENCH FAIL came before it. copy_runs takes the log folder, the copy, the
+# bench's top, its runs, its file list and the label of its lines.
+copy_runs = status=0; \
+	mkdir -p $(1); \
+	for test in $(4); do \
+	  log=$(abspath $(1))/$(3)_$$test.log; \
+	  ( cd $(2) && $(SIM) $(SIM_OPTIONS) -f $(5) --top $(3) +test=$$test ) > $$log 2>&1; \
 	  code=$$?; \
 	  if [ $$code = 0 ] && grep -E '^BENCH (PASS|FAIL)' $$log | sort -u | tr '\n' ' ' | grep -qx 'BENCH PASS '; then \
-	    echo "$(1) $$test: pass"; \
+	    echo "$(6) $$test: pass"; \
 	  else \
-	    echo "$(1) $$test: FAIL (exit $$code, $$log)"; status=1; \
+	    echo "$(6) $$test: FAIL (exit $$code, $$log)"; status=1; \
 	  fi; \
-	  grep '^FIGURE ' $$log | sed "s/^/$(1) $$test: /"; \
+	  grep '^FIGURE ' $$log | sed "s/^/$(6) $$test: /"; \
 	done; \
 	exit $$status
+
+final_runs = $(call copy_runs,$(FINAL_LOGS),$(FINAL_SRC),$(1),$(2),$(3),$(1))
 
 final-bench-dec: final-src
 	@$(call final_runs,ldpc_dec_tb,$(FINAL_DEC_TESTS),tb/ldpc_dec/ldpc_dec_tb.f)

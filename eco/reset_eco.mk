@@ -116,7 +116,7 @@ eco-handoff-$(1): eco-layout-$(1)
 # BENCHES
 # The top bench of the patched copy, with the release's runs and the reset phase run
 eco-bench-$(1): eco-src-$(1)
-	@$$(call eco_runs,$(1),$(ECO_TOP_TESTS))
+	@$$(call copy_runs,$(call eco_dir,$(1))/logs,$(call eco_src,$(1)),ibanda_tb,$(ECO_TOP_TESTS),tb/ibanda/ibanda_tb.f,$(1))
 endef
 
 # Hand-off revisions of the ECO layouts (flow/handoff.mk)
@@ -127,22 +127,6 @@ HANDOFF_BUILD_final_eco := $(abspath $(ECO_BUILD))/final/layout
 
 ECO_TOP_TESTS := workload codes early_stop backpressure parity_columns core_reset egress_reset pilots credits \
                  cut_codeword config ordering reset_phases
-
-# Each run goes to its end, and passes as the final revision's runs do
-eco_runs = status=0; \
-	mkdir -p $(call eco_dir,$(1))/logs; \
-	for test in $(2); do \
-	  log=$(abspath $(call eco_dir,$(1)))/logs/ibanda_tb_$$test.log; \
-	  ( cd $(call eco_src,$(1)) && $(SIM) $(SIM_OPTIONS) -f tb/ibanda/ibanda_tb.f --top ibanda_tb +test=$$test ) > $$log 2>&1; \
-	  code=$$?; \
-	  if [ $$code = 0 ] && grep -E '^BENCH (PASS|FAIL)' $$log | sort -u | tr '\n' ' ' | grep -qx 'BENCH PASS '; then \
-	    echo "$(1) $$test: pass"; \
-	  else \
-	    echo "$(1) $$test: FAIL (exit $$code, $$log)"; status=1; \
-	  fi; \
-	  grep '^FIGURE ' $$log | sed "s/^/$(1) $$test: /"; \
-	done; \
-	exit $$status
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_rules,$(revision))))
 
