@@ -180,6 +180,16 @@ runs/final_eco_ibanda_top.png: $(call eco_dir,final)/pnr/final.odb scripts/conge
 	  $(foreach lef,$(MAP_LEFS) $(call eco_lefs,final),--lef $(lef)) --area $(ECO_PICTURE_AREA) --scale 4 \
 	  --mark 'eco_[0-9]*' --mark '*core_reset_egress_hold*' --mark 'eco_*' --mark '*count_last*' --out $@
 
+# Router violations and negative slack of both ECO layouts fail, as they do at every level
+.PHONY: check-route-eco
+check-route-eco:
+	status=0; \
+	for revision in $(ECO_REVISIONS); do \
+	  $(PYTHON) scripts/check_route.py --level ibanda-eco-$$revision --figures $(ECO_BUILD)/$$revision/pnr/eco.figures \
+	    || status=1; \
+	done; \
+	exit $$status
+
 # SIGN-OFF RUNS
 signoff-eco:
 	$(SIGNOFF) run signoff/ibanda_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ibanda_eco
