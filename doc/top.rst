@@ -250,7 +250,9 @@ Resets
    * - ``u_core_reset_egress``
      - ``core_rst_n``
      - ``egress_clk``
-     - the read pointer, the completed count
+     - through two more flops (``u_core_reset_egress_hold``, release 1.3):
+       the read pointer, the completed count, the choice of the output
+       register's load
    * - ``u_egress_reset_core``
      - ``egress_rst_n``
      - ``core_clk``
@@ -265,9 +267,15 @@ one cycle of the writing clock plus three of the reading clock, 4.5 ns in the
 worse direction. The release logic uses the completed count 15 cycles after a
 core reset.
 
-Both synchronizer outputs also take the FIFO read port off at once. A core
-reset clears the FIFO storage on the next ``core_clk`` edge, which can come
-before the read side's settle counter has seen the reset.
+The egress reset takes the FIFO read port off at once, since it clears the
+output register at the next edge in any case. From release 1.3 the core reset
+reaches the egress side through ``u_core_reset_egress`` and two more flops, so
+it changes the output register's load only just after an ``egress_clk`` edge,
+and the FIFO words carry no reset. In release 1.2 the core reset's synchronizer
+output, asserted asynchronously, chose the load directly, and the core side
+cleared the words at its own edge, which could leave a mixed beat on offer
+(plan, section *Egress reset ECO*). The completed count steps from a flop
+behind the acceptance flop, two edges after the last beat.
 
 A core reset alone:
 
@@ -277,8 +285,9 @@ A core reset alone:
   closes a packet that is still open with one abort beat (``eg_tuser`` = 3,
   ``eg_tlast`` = 1, data 0), which is also sent at once if the packet is open
   and the register is empty;
-* reads nothing from the FIFO until the core side is out of reset and both
-  settle windows have passed.
+* loads whole beats from the FIFO at the first two egress edges after the
+  reset falls, and nothing from the third edge until the core side is out of
+  reset and both settle windows have passed.
 
 An egress reset alone:
 
