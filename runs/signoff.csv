@@ -41,6 +41,20 @@ ibanda_final,setup_slack_ns,0.013026
 ibanda_final,synth_cells,12579
 ibanda_final,timed_endpoints,27907
 ibanda_final,wire_length_um,299018
+ibanda_final_eco,bench_throughput_mbps,2540
+ibanda_final_eco,cell_area_um2,3286.87
+ibanda_final_eco,core_area_um2,267462
+ibanda_final_eco,die_area_um2,267462
+ibanda_final_eco,excepted_endpoints,766
+ibanda_final_eco,exceptions,10
+ibanda_final_eco,hold_slack_ns,0.011005
+ibanda_final_eco,max_delays_ns,53.7035
+ibanda_final_eco,period_ns,0.7407
+ibanda_final_eco,power_mw,479.703
+ibanda_final_eco,setup_slack_ns,0.012676
+ibanda_final_eco,synth_cells,12642
+ibanda_final_eco,timed_endpoints,27918
+ibanda_final_eco,wire_length_um,299987
 ldpc_dec,bench_throughput_mbps,2542
 ldpc_dec,cell_area_um2,10998.3
 ldpc_dec,core_area_um2,43596.8
