@@ -1478,6 +1478,17 @@ length of every reset of a run: ``test=core_reset`` with N = 4 and N = 7 fails
 ("core_rst_n was low for 4 rising edges of core_clk, at least 8 required"),
 N = 8 passes, and ``test=egress_reset`` with N = 1 fails.
 
+Mutants on the patched tops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record runs of both ECOs drew the top's mutants from the patched RTL. The
+base caught 26 of 30 and 17 of 20 in control logic, with survivors 12, 14, 15,
+16, 94, 106 and 107, and the final revision 27 of 30 and 17 of 20, with
+survivors 14, 16, 17, 94, 107 and 108. By file, line and change these are
+release 1.2's survivors, and none lies in a module that the patches change, so
+no survivor needed a new test. The draws were not steered to the changed
+logic, whose own test is ``reset_phases``.
+
 Survivors
 ~~~~~~~~~
 

@@ -982,15 +982,15 @@ name the commit that followed them.
      - 0
      - 3,248.9 and 3,280.2
    * - ECO record runs (``--record``), one at a time in the working tree
-     - 3f7f066 and FINAL_RECORD_COMMIT
+     - 3f7f066 and 06e4451
      - ``ibanda_eco``, ``ibanda_final_eco``
      - sign-off
-     - +11.1, FINAL_SETUP_NS
+     - +11.1, +12.7
      - -
-     - +8.6, FINAL_HOLD_NS
+     - +8.6, +11.0
      - -
      - 0
-     - 3,255.6 and FINAL_AREA
+     - 3,255.6 and 3,286.9
 
 Records
 -------

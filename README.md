@@ -60,17 +60,17 @@ note, section *Egress through a reset of one domain*).
 
 | ECO figure | base | final | run |
 |---|---|---|---|
-| setup at SS, sign-off (release 1.2) | +11.1 ps (+9.9) | FINAL_SETUP | record runs |
-| hold at FF, sign-off (release 1.2) | +8.6 ps (+8.2) | FINAL_HOLD | record runs |
+| setup at SS, sign-off (release 1.2) | +11.1 ps (+9.9) | +12.7 ps (+13.0) | record runs |
+| hold at FF, sign-off (release 1.2) | +8.6 ps (+8.2) | +11.0 ps (+9.8) | record runs |
 | flat timing, func: setup at SS, hold at FF | +5.99 / +10.07 ps | FINAL_FLAT | `make eco-checks` |
 | released cells moved | 0 | 0 | sign-off `frozen` |
 | released cells swept | 282 | 280 | sign-off `frozen` |
-| cells added (patch, repair) | 407 | FINAL_ADDED | sign-off `frozen` |
-| nets routed again | 1,084 | FINAL_NETS | sign-off `frozen` |
+| cells added (patch, repair) | 407 | 426 | sign-off `frozen` |
+| nets routed again | 1,084 | 1,139 | sign-off `frozen` |
 | clock tree | 4 sinks added | 3 sinks added | sign-off `frozen` |
-| throughput on the workload | 2,542 Mbit/s | FINAL_TPUT | sign-off `bench` |
-| power on the workload (estimate) | 470.7 mW | FINAL_POWER | sign-off `power` |
-| static IR drop (estimate) | 0.71% | FINAL_IR | sign-off `ir` |
+| throughput on the workload | 2,542 Mbit/s | 2,540 Mbit/s | sign-off `bench` |
+| power on the workload (estimate) | 470.7 mW | 479.7 mW | sign-off `power` |
+| static IR drop (estimate) | 0.71% | 0.73% | sign-off `ir` |
 | scan | 63 chains, 8 flops off them (the reset synchronizers) | FINAL_SCAN | `make eco-checks` |
 
 Releases 1.2 (0dab919), 1.1 (ea70d9c) and 1.0 (ecb890b) each rebuild from a
@@ -95,16 +95,18 @@ its reason in the commit:
 
 ## Targets and results
 
-Figures of the base revision come from the release runs of commit 0dab919
-in a clean clone (24 December 2026, 06:31 to 08:26 UTC, run record *Release 1.2*), and flat timing and the
-own checks from the same `make signoff`. Timing of paths through the SRAMs,
-power and IR drop rest on the SRAMs' typical-only views, so those figures are
+Release 1.3 keeps release 1.2's partitions and replaces its top by the ECO.
+Figures of the partitions and of the block as a whole come from release 1.2's
+release runs of commit 0dab919 in a clean clone (run record *Release 1.2*),
+which release 1.3 leaves true, and the top's own figures from release 1.3's
+ECO runs (run record *Release 1.3*). Timing of paths through the SRAMs, power
+and IR drop rest on the SRAMs' typical-only views, so those figures are
 estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 740.7 ps met | +18.1 ps `ldpc_dec`, +14.4 ps `llr_cond`, +9.9 ps top; +5.99 ps flat | release runs; `make flat-timing` |
-| hold at FF | met | +9.5, +4.5 and +8.2 ps; +10.07 ps flat | release runs; `make flat-timing` |
+| core clock, setup at SS | 740.7 ps met | +18.1 ps `ldpc_dec`, +14.4 ps `llr_cond`, +11.1 ps top (ECO); +5.99 ps flat (ECO) | release runs; ECO record run; `make eco-checks` |
+| hold at FF | met | +9.5, +4.5 and +8.6 ps (ECO); +10.07 ps flat (ECO) | release runs; ECO record run; `make eco-checks` |
 | flat timing, shift mode | met | +5,329.79 ps setup at SS, +10.07 ps hold at FF | `make flat-timing` |
 | ingress, flat setup at SS | +20 ps (aim), hold met at FF | **+14.24 ps (`in1_tdata[22]`), aim missed**; hold +16.92 ps | `make flat-timing` |
 | ingress registers against the block's mean clock arrival | (plan, *Target latencies*: within 15 ps) | **-16.3 ps at SS (-22.0 to -13.1), over**; -6.3 ps at FF (-11.5 to -3.0) | `make flat-timing` |
@@ -251,8 +253,11 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`. It fails
 on a router violation or negative slack at any level, and on any failed step,
 unless `tb/pending` lists that step. A step that runs but is missing from the
 report's list fails too. The run needs about 30 GB free for `build/` and
-stops before its first step with less (`CI_DISK_GB`): a clean run took at most
-14.4 GB of disk and 28.6 GB of memory. On a full disk the steps that happened
+stops before its first step with less (`CI_DISK_GB`): a clean run of release
+1.2 took at most 14.4 GB of disk and 28.6 GB of memory. Release 1.3 adds the
+ECO stage and the patched benches (`eco-flow`, `check-route-eco`, `eco-bench`),
+which ran outside CI in a clone of the release commit; CI with them has not
+been run here. On a full disk the steps that happened
 to write failed with unrelated messages. The project needs the sign-off
 command `signoff`, which judges every level from `signoff/NAME.toml`; only its
 `SIGNOFF PASS` counts as signed off. A rebuild of one commit gives the same
