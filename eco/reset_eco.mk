@@ -119,11 +119,9 @@ eco-bench-$(1): eco-src-$(1)
 	@$$(call copy_runs,$(call eco_dir,$(1))/logs,$(call eco_src,$(1)),ibanda_tb,$(ECO_TOP_TESTS),tb/ibanda/ibanda_tb.f,$(1))
 endef
 
-# Hand-off revisions of the ECO layouts (flow/handoff.mk)
+# Hand-off revisions of the ECO layouts, whose build folders flow/handoff.mk names
 ECO_HANDOFF_base := eco
 ECO_HANDOFF_final := final_eco
-HANDOFF_BUILD_eco := $(abspath $(ECO_BUILD))/base/layout
-HANDOFF_BUILD_final_eco := $(abspath $(ECO_BUILD))/final/layout
 
 ECO_TOP_TESTS := workload codes early_stop backpressure parity_columns core_reset egress_reset pilots credits \
                  cut_codeword config ordering reset_phases
