@@ -355,3 +355,44 @@ drops 2.58% on VDD and 1.94% on VSS here; its sign-off figure on the workload
 is in run record *Final revision*. The top's analysis warns that five supply pins of
 the partitions have metal that no wire joins to a source (0.0% of their
 area) and joins them to their nearest metal inside the partition.
+
+Release 1.3
+-----------
+
+``make handoff`` (base, final) and ``make eco-handoff`` (the two ECO
+revisions) built the four sets from the working tree with the hand-off rules
+of this release, on 24 December 2026 between 16:33 and 19:05 UTC. The ECO sets
+take the released partitions' views unchanged. Setup at SS and hold at FF of
+the functional mode in each set's own reports, against sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - ``ibanda``
+     - ``ldpc_dec``
+     - ``llr_cond``
+     - sign-off of the top
+   * - base
+     - +9.86 / +8.19
+     - +18.11 / +9.51
+     - +14.40 / +4.51
+     - +9.9 / +8.2 (release 1.2)
+   * - final
+     - +13.03 / +9.76
+     - +7.29 / +9.83
+     - +14.40 / +4.51
+     - +13.0 / +9.8 (release 1.2)
+   * - eco
+     - +11.12 / +8.58
+     - +18.11 / +9.51
+     - +14.40 / +4.51
+     - +11.1 / +8.6 (ECO record run)
+   * - final_eco
+     - +12.68 / +11.00
+     - +7.29 / +9.83
+     - +14.40 / +4.51
+     - +12.7 / +11.0 (ECO record run)
+
+Each ``MANIFEST.txt`` was written again at the release record's commit, with
+every view unchanged.
