@@ -991,6 +991,16 @@ name the commit that followed them.
      - -
      - 0
      - 3,255.6 and 3,286.9
+   * - release 1.3, clone of 06e4451, release runs of five configurations, ECO checks, 17:33 to 19:54, 42.4 GB at most
+     - 06e4451
+     - ``llr_cond``, ``ldpc_dec``, ``ldpc_dec_final``, ``ibanda_eco``, ``ibanda_final_eco``
+     - sign-off, flat timing, own checks of the ECOs
+     - +14.4, +18.1, +7.3, +11.1, +12.7
+     - -
+     - +4.5, +9.5, +9.8, +8.6, +11.0
+     - -
+     - 0
+     - -
 
 Records
 -------

@@ -11,7 +11,14 @@ and the top `ibanda`, with 74 SRAM macros.
 
 ![The block: the conditioner at the west, 764 rows tall, four decoders 784 rows tall, the top's logic and reorder SRAMs at the east](runs/ibanda_block.png)
 
-**Release 1.3 is ECO_STATUS**
+**Release 1.3 is signed off in part.** In a clone of commit 06e4451, whose
+inputs the release keeps, the release runs (`--release`) of `llr_cond`,
+`ldpc_dec`, `ldpc_dec_final` and both ECOs (`ibanda_eco`, `ibanda_final_eco`)
+gave SIGNOFF PASS, and the ECOs' routing, flat timing, reset and scan checks
+and patched benches passed. `make signoff` was not run to its end as one
+command: the release runs of the unpatched tops `ibanda` and `ibanda_final`,
+which the ECOs replace and whose layouts are release 1.2's byte for byte, were
+not repeated in release 1.3 (run record *Release 1.3*).
 
 ## Release 1.3
 
@@ -61,8 +68,8 @@ note, section *Egress through a reset of one domain*).
 | ECO figure | base | final | run |
 |---|---|---|---|
 | setup at SS, sign-off (release 1.2) | +11.1 ps (+9.9) | +12.7 ps (+13.0) | record runs |
-| hold at FF, sign-off (release 1.2) | +8.6 ps (+8.2) | +11.0 ps (+9.8) | record runs |
-| flat timing, func: setup at SS, hold at FF | +5.99 / +10.07 ps | FINAL_FLAT | `make eco-checks` |
+| hold at FF, sign-off (release 1.2) | +8.6 ps (+8.2) | +11.0 ps (+9.8) | record runs; release runs in the clone equal them |
+| flat timing, func: setup at SS, hold at FF | +5.99 / +10.07 ps | +5.99 / +10.27 ps | `make eco-checks` |
 | released cells moved | 0 | 0 | sign-off `frozen` |
 | released cells swept | 282 | 280 | sign-off `frozen` |
 | cells added (patch, repair) | 407 | 426 | sign-off `frozen` |
@@ -71,7 +78,7 @@ note, section *Egress through a reset of one domain*).
 | throughput on the workload | 2,542 Mbit/s | 2,540 Mbit/s | sign-off `bench` |
 | power on the workload (estimate) | 470.7 mW | 479.7 mW | sign-off `power` |
 | static IR drop (estimate) | 0.71% | 0.73% | sign-off `ir` |
-| scan | 63 chains, 8 flops off them (the reset synchronizers) | FINAL_SCAN | `make eco-checks` |
+| scan | 63 chains of at most 1,266 flops, 8 off them (the reset synchronizers) | 63 chains of at most 1,335 flops, 8 off them | `make eco-checks` |
 
 Releases 1.2 (0dab919), 1.1 (ea70d9c) and 1.0 (ecb890b) each rebuild from a
 clone at their commit with `make signoff`. Their records are the run records
