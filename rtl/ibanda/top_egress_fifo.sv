@@ -1,7 +1,6 @@
 // Asynchronous egress FIFO: storage written on core_clk, read on egress_clk.
 module top_egress_fifo (
   input  logic         core_clk,
-  input  logic         core_reset_n,
   input  logic         core_fifo_ready,
   input  logic         scan_en,
   input  logic         write,
@@ -53,23 +52,21 @@ module top_egress_fifo (
     end
   end
 
+  // The words carry no reset. A core reset must not change a word that the read
+  // side may still be loading, and the pointers alone say which words hold beats.
   for (genvar i = 0; i < 16; i++) begin : g_entry
     logic         entry_clk;
     logic [130:0] word;
 
     clock_gate u_gate (
       .clk         (core_clk),
-      .enable      ((write && (write_ptr[3:0] == 4'(i))) || !core_reset_n),
+      .enable      (write && (write_ptr[3:0] == 4'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      if (!core_reset_n)
-        word <= '0;
-      else
-        word <= write_data;
-    end
+    always_ff @(posedge entry_clk)
+      word <= write_data;
 
     assign storage[i] = word;
   end

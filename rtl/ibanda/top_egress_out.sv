@@ -31,6 +31,8 @@ module top_egress_out (
   logic       data_clk;
   logic       completed_clk;
   logic [5:0] completed;
+  logic       last_accepted;
+  logic       count_last;
 
   // HANDSHAKE
 
@@ -43,9 +45,8 @@ module top_egress_out (
   assign abort_next = open_after && (cut || !core_reset_egress_n);
   assign send_abort = free && abort_next;
 
-  // The resets take the read port off at once. Both assert asynchronously, and
-  // a core reset clears the FIFO storage on the next core_clk edge, which can
-  // come before the settle counter on this side has seen the reset.
+  // The egress reset takes the read port off at once, since it clears this
+  // register in any case. The core reset arrives here synchronous to clk.
   assign fifo_read  = free && !send_abort && fifo_available && core_reset_egress_n && egress_reset_n;
 
   // OUTPUT REGISTER
@@ -112,9 +113,23 @@ module top_egress_out (
       current <= 1'b1;
   end
 
+  // The egress reset asserts asynchronously inside accept, so a last beat taken
+  // at its edge is decided by last_accepted alone and counted two edges later.
+  // Neither flop is cleared by the egress reset, because a packet whose last
+  // beat was taken must count.
+  always_ff @(posedge clk) begin
+    if (!core_reset_egress_n) begin
+      last_accepted <= 1'b0;
+      count_last    <= 1'b0;
+    end else begin
+      last_accepted <= accept && eg_tlast && current;
+      count_last    <= last_accepted;
+    end
+  end
+
   clock_gate u_completed_gate (
     .clk         (clk),
-    .enable      ((accept && eg_tlast && current) || !core_reset_egress_n),
+    .enable      (count_last || !core_reset_egress_n),
     .test_enable (scan_en),
     .gated_clk   (completed_clk)
   );

@@ -284,7 +284,6 @@ module top_logic (
 
   top_egress_fifo u_egress_fifo (
     .core_clk          (core_clk),
-    .core_reset_n      (core_reset_n),
     .core_fifo_ready   (core_fifo_ready),
     .scan_en           (scan_en),
     .write             (fifo_write),

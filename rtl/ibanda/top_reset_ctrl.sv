@@ -7,13 +7,15 @@ module top_reset_ctrl (
   input  logic scan_en,
   output logic core_reset_n,          // core_rst_n on core_clk
   output logic egress_reset_n,        // egress_rst_n on egress_clk
-  output logic core_reset_egress_n,   // core_rst_n on egress_clk
+  output logic core_reset_egress_n,   // core_rst_n on egress_clk, both edges synchronous
   output logic core_settled,
   output logic core_fifo_ready,
   output logic egress_fifo_ready
 );
 
   logic egress_reset_core_n;          // egress_rst_n on core_clk
+  logic core_reset_egress_async_n;    // asserts asynchronously
+  logic core_reset_egress_sync;
 
   // SYNCHRONIZERS
 
@@ -35,8 +37,19 @@ module top_reset_ctrl (
     .clk         (egress_clk),
     .rst_n_async (core_rst_n),
     .scan_en     (scan_en),
-    .rst_n_sync  (core_reset_egress_n)
+    .rst_n_sync  (core_reset_egress_async_n)
   );
+
+  // The egress side never clears its output register on a core reset, but the
+  // reset decides what that register loads. Its assertion is therefore taken
+  // through two more flops, so that it reaches those loads at an egress_clk edge.
+  bit_sync u_core_reset_egress_hold (
+    .clk      (egress_clk),
+    .data_in  (core_reset_egress_async_n),
+    .data_out (core_reset_egress_sync)
+  );
+
+  assign core_reset_egress_n = core_reset_egress_sync | scan_en;
 
   reset_sync u_egress_reset_core (
     .clk         (core_clk),
