@@ -20,7 +20,8 @@ set ingress_inputs [get_ports -filter {direction == input} in*]
 set ingress_outputs [get_ports -filter {direction == output} in*]
 set_input_delay {*}$core_outside -max 300 $ingress_inputs
 set_input_delay {*}$core_outside -min 0 $ingress_inputs
-set_output_delay {*}$core_outside -max 300 $ingress_outputs
+set ingress_port_delay 300
+set_output_delay {*}$core_outside -max $ingress_port_delay $ingress_outputs
 set_output_delay {*}$core_outside -min 0 $ingress_outputs
 
 # EGRESS STREAM
@@ -50,13 +51,40 @@ set_output_delay {*}$egress_outside -max $scan_port_delay [get_ports {scan_out[6
 set_output_delay {*}$egress_outside -min 0 [get_ports {scan_out[62]}]
 
 # RESETS
-# Both resets arrive raw at the west edge and reach only reset synchronizers (those of the partitions
-# included), which assert asynchronously and release on their own clock. Every level leaves reset on its
-# own cycle and no protocol between levels relies on the order, so the release is bounded to four core
-# cycles, which covers the 1.2 mm from the west pins to the top's logic at the east end. No hold check.
+# Both resets arrive raw at the west edge and reach reset synchronizers (those of the partitions included),
+# which assert asynchronously and release on their own clock. Every level leaves reset on its own cycle and
+# no protocol between levels relies on the order, so the release is bounded to four core cycles, which
+# covers the 1.2 mm from the west pins to the top's logic at the east end. No hold check. After a core
+# reset the egress FIFO's write pointer moves only at the fourth core_clk edge after the synchronizer
+# releases (top_reset_ctrl), at least 13 core periods (9,629 ps) after the fall at the pin. The read side
+# has stopped by the bound plus two egress_clk edges (under 5.6 ns), so any skew between the core reset's
+# arrivals at the core and egress synchronizers that this bound allows leaves the read side stopped first.
 set reset_bound [expr {4 * [get_property [get_clocks core_clk] period]}]
-set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {core_rst_n egress_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n egress_rst_n}]
+set egress_reset_syncs [get_cells {u_logic.u_reset.u_egress_reset.stage* u_logic.u_reset.u_egress_reset_core.stage*}]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports egress_rst_n] -to $egress_reset_syncs
+set_false_path -hold -from [get_ports egress_rst_n] -to $egress_reset_syncs
+
+# EGRESS RESET AT THE PIN
+# The block decides whether a last beat on eg_* was accepted from egress_rst_n as its first sampling flop
+# (u_egress_reset_sample) takes it from the pin at that egress_clk edge, as a receiver at the pins judges
+# it. That path is timed as an egress input: a change of egress_rst_n from 0 to 350 ps after an edge at the
+# pins is taken at the next edge, so the window in which it may count either way is the 350 ps before an
+# edge.
+set egress_reset_window 350
+set_input_delay {*}$egress_outside -max [expr {[get_property [get_clocks egress_clk] period] - $egress_reset_window}] \
+  [get_ports egress_rst_n]
+set_input_delay {*}$egress_outside -min 0 [get_ports egress_rst_n]
+
+# RESET TO THE STREAMS' READY
+# in0_tready and in1_tready are 0 while core_rst_n is 0, through one gate inside u_cond, so that no beat
+# transfers at an edge after the reset has fallen. That path is bounded to 450 ps from pin to pin, 250 ps of
+# it inside u_cond (constraints/llr_cond.sdc). The output budget is added, since timing takes it from the
+# required time.
+set ready_reset_bound 450
+set_max_delay -ignore_clock_latency [expr {$ready_reset_bound + $ingress_port_delay}] \
+  -from [get_ports core_rst_n] -to [get_ports {in0_tready in1_tready}]
 
 # EGRESS FIFO CROSSING
 # core_clk and egress_clk are asynchronous. The paths between them are the FIFO's Gray pointers and the

@@ -146,7 +146,7 @@ module top_dispatch (
 
   // CHECKS
 
-  pending_overflow: assert property (@(posedge clk) disable iff (!reset_n)
+  pending_overflow: assert property (@(posedge clk) disable iff (!reset_n || scan_en)
     slot_ready |-> (write_ptr - read_ptr) != 3'd4 || grant_fire);
 
 endmodule

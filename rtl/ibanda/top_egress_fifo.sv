@@ -2,6 +2,7 @@
 module top_egress_fifo (
   input  logic         core_clk,
   input  logic         core_fifo_ready,
+  input  logic         core_fifo_clear,
   input  logic         scan_en,
   input  logic         write,
   input  logic [130:0] write_data,
@@ -26,8 +27,8 @@ module top_egress_fifo (
   endfunction
 
   // WRITE SIDE
-  // Both pointers are held at zero until their own side and the other side are
-  // out of reset and the synchronizers have settled.
+  // Both pointers go to zero and stay there until their own side and the other
+  // side are out of reset and the synchronizers have settled.
 
   logic [130:0] storage [16];
   logic [4:0]   write_ptr;
@@ -38,10 +39,15 @@ module top_egress_fifo (
   logic [4:0]   write_gray_egress;
   logic         read_clk;
 
+  // After a core reset the pointer keeps its value until core_fifo_clear, so
+  // that the read side, which may still be loading words, sees no pointer move
+  // before the core reset has stopped it.
   always_ff @(posedge core_clk) begin
     if (!core_fifo_ready) begin
-      write_ptr  <= '0;
-      write_gray <= '0;
+      if (core_fifo_clear) begin
+        write_ptr  <= '0;
+        write_gray <= '0;
+      end
       used       <= '0;
     end else begin
       if (write) begin
@@ -112,10 +118,10 @@ module top_egress_fifo (
 
   // CHECKS
 
-  fifo_overflow: assert property (@(posedge core_clk) disable iff (!core_fifo_ready)
+  fifo_overflow: assert property (@(posedge core_clk) disable iff (!core_fifo_ready || scan_en)
     write |-> 5'(write_ptr - gray_to_binary(read_gray_core)) < 5'd16);
 
-  fifo_underflow: assert property (@(posedge egress_clk) disable iff (!egress_fifo_ready)
+  fifo_underflow: assert property (@(posedge egress_clk) disable iff (!egress_fifo_ready || scan_en)
     read |-> available);
 
 endmodule

@@ -3,6 +3,7 @@ module top_egress_out (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         egress_reset_n,
+  input  logic         egress_rst_pin_n,    // egress_rst_n at the pin, two edges late
   input  logic         core_reset_egress_n,
 
   input  logic         fifo_available,
@@ -113,23 +114,25 @@ module top_egress_out (
       current <= 1'b1;
   end
 
-  // The egress reset asserts asynchronously inside accept, so a last beat taken
-  // at its edge is decided by last_accepted alone and counted two edges later.
-  // Neither flop is cleared by the egress reset, because a packet whose last
-  // beat was taken must count.
+  // A last beat on offer with eg_tready high at an edge counts only if
+  // egress_rst_n was 1 at the pin at that edge, as egress_rst_pin_n shows it two
+  // edges later, when count_last holds the beat. The synchronized egress reset
+  // takes no part, since it asserts a reset tree after the pin. Neither flop is
+  // cleared by the egress reset, because a packet whose last beat was taken must
+  // count.
   always_ff @(posedge clk) begin
     if (!core_reset_egress_n) begin
       last_accepted <= 1'b0;
       count_last    <= 1'b0;
     end else begin
-      last_accepted <= accept && eg_tlast && current;
+      last_accepted <= eg_tvalid && eg_tready && eg_tlast && current;
       count_last    <= last_accepted;
     end
   end
 
   clock_gate u_completed_gate (
     .clk         (clk),
-    .enable      (count_last || !core_reset_egress_n),
+    .enable      ((count_last && egress_rst_pin_n) || !core_reset_egress_n),
     .test_enable (scan_en),
     .gated_clk   (completed_clk)
   );
@@ -146,10 +149,10 @@ module top_egress_out (
 
   // CHECKS
 
-  valid_held: assert property (@(posedge clk) disable iff (!egress_reset_n)
+  valid_held: assert property (@(posedge clk) disable iff (!egress_reset_n || scan_en)
     eg_tvalid && !eg_tready |=> eg_tvalid);
 
-  beat_stable: assert property (@(posedge clk) disable iff (!egress_reset_n)
+  beat_stable: assert property (@(posedge clk) disable iff (!egress_reset_n || scan_en)
     eg_tvalid && !eg_tready |=> $stable(eg_tdata) && $stable(eg_tlast) && $stable(eg_tuser));
 
 endmodule

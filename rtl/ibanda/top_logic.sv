@@ -33,9 +33,11 @@ module top_logic (
   // RESETS
 
   logic egress_reset_n;
+  logic egress_rst_pin_n;
   logic core_reset_egress_n;
   logic core_settled;
   logic core_fifo_ready;
+  logic core_fifo_clear;
   logic egress_fifo_ready;
 
   top_reset_ctrl u_reset (
@@ -47,8 +49,10 @@ module top_logic (
     .core_reset_n        (core_reset_n),
     .egress_reset_n      (egress_reset_n),
     .core_reset_egress_n (core_reset_egress_n),
+    .egress_rst_pin_n    (egress_rst_pin_n),
     .core_settled        (core_settled),
     .core_fifo_ready     (core_fifo_ready),
+    .core_fifo_clear     (core_fifo_clear),
     .egress_fifo_ready   (egress_fifo_ready)
   );
 
@@ -285,6 +289,7 @@ module top_logic (
   top_egress_fifo u_egress_fifo (
     .core_clk          (core_clk),
     .core_fifo_ready   (core_fifo_ready),
+    .core_fifo_clear   (core_fifo_clear),
     .scan_en           (scan_en),
     .write             (fifo_write),
     .write_data        (fifo_write_data),
@@ -300,6 +305,7 @@ module top_logic (
     .clk                 (egress_clk),
     .scan_en             (scan_en),
     .egress_reset_n      (egress_reset_n),
+    .egress_rst_pin_n    (egress_rst_pin_n),
     .core_reset_egress_n (core_reset_egress_n),
     .fifo_available      (fifo_available),
     .fifo_data           (fifo_read_data),

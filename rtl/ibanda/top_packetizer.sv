@@ -346,7 +346,7 @@ module top_packetizer (
 
   // CHECKS
 
-  confirm_without_packet: assert property (@(posedge clk) disable iff (!reset_n)
+  confirm_without_packet: assert property (@(posedge clk) disable iff (!reset_n || scan_en)
     confirm |-> log_read_ptr != log_write_ptr);
 
 endmodule

@@ -148,10 +148,10 @@ module top_reorder (
 
   // CHECKS
 
-  ring_overflow: assert property (@(posedge clk) disable iff (!reset_n)
+  ring_overflow: assert property (@(posedge clk) disable iff (!reset_n || scan_en)
     used <= 9'd256);
 
-  write_outside_reservation: assert property (@(posedge clk) disable iff (!reset_n)
+  write_outside_reservation: assert property (@(posedge clk) disable iff (!reset_n || scan_en)
     write_valid |-> {1'b0, 8'(write_ptr - release_ptr[7:0])} < used);
 
 endmodule

@@ -8,8 +8,10 @@ module top_reset_ctrl (
   output logic core_reset_n,          // core_rst_n on core_clk
   output logic egress_reset_n,        // egress_rst_n on egress_clk
   output logic core_reset_egress_n,   // core_rst_n on egress_clk, both edges synchronous
+  output logic egress_rst_pin_n,      // egress_rst_n as the pin had it two egress_clk edges before
   output logic core_settled,
   output logic core_fifo_ready,
+  output logic core_fifo_clear,
   output logic egress_fifo_ready
 );
 
@@ -50,6 +52,16 @@ module top_reset_ctrl (
   );
 
   assign core_reset_egress_n = core_reset_egress_sync | scan_en;
+
+  // The egress side decides whether a last beat was accepted from egress_rst_n
+  // as the pin shows it at that edge, as a receiver at the pins judges it, and
+  // not from the synchronizer above, whose assertion comes a reset tree later.
+  // The path from the pin to the first stage is timed as an egress input.
+  bit_sync u_egress_reset_sample (
+    .clk      (egress_clk),
+    .data_in  (egress_rst_n),
+    .data_out (egress_rst_pin_n)
+  );
 
   reset_sync u_egress_reset_core (
     .clk         (core_clk),
@@ -109,5 +121,13 @@ module top_reset_ctrl (
   assign core_settled      = (core_settle_count == 4'd0);
   assign core_fifo_ready   = (core_fifo_count == 4'd0);
   assign egress_fifo_ready = (egress_fifo_count == 3'd0);
+
+  // After a core reset the FIFO's write pointer moves to zero at the fourth edge
+  // after u_core_reset releases, at least 13 core periods after the fall, by
+  // which the egress side has stopped its reads at any skew between the raw
+  // reset's arrivals at the two synchronizers that the constraints allow
+  // (constraints/ibanda.sdc, section RESETS). After an egress reset alone it
+  // moves at once.
+  assign core_fifo_clear   = (core_settle_count < 4'd13);
 
 endmodule

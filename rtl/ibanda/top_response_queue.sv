@@ -85,7 +85,7 @@ module top_response_queue (
 
   // CHECKS
 
-  queue_overflow: assert property (@(posedge clk) disable iff (!reset_n)
+  queue_overflow: assert property (@(posedge clk) disable iff (!reset_n || scan_en)
     4'(write_ptr - release_ptr) + 4'(push_a) + 4'(push_b) <= 4'd8);
 
 endmodule

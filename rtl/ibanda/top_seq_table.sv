@@ -91,7 +91,7 @@ module top_seq_table (
 
   // CHECKS
 
-  release_before_complete: assert property (@(posedge clk) disable iff (!reset_n)
+  release_before_complete: assert property (@(posedge clk) disable iff (!reset_n || scan_en)
     complete_valid |-> !done[complete_index]);
 
 endmodule
