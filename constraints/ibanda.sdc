@@ -78,11 +78,10 @@ set_input_delay {*}$egress_outside -max [expr {[get_property [get_clocks egress_
 set_input_delay {*}$egress_outside -min 0 [get_ports egress_rst_n]
 
 # RESET TO THE STREAMS' READY
-# in0_tready and in1_tready are 0 while core_rst_n is 0, through one gate inside u_cond, so that no beat
-# transfers at an edge after the reset has fallen. That path is bounded to 450 ps from pin to pin, 250 ps of
-# it inside u_cond (constraints/llr_cond.sdc). The output budget is added, since timing takes it from the
-# required time.
-set ready_reset_bound 450
+# in0_tready and in1_tready are 0 while core_rst_n is 0, through one gate from the pin, so that no beat
+# transfers at an edge after the reset has fallen. That path is bounded to 300 ps from pin to pin. The
+# output budget is added, since timing takes it from the required time.
+set ready_reset_bound 300
 set_max_delay -ignore_clock_latency [expr {$ready_reset_bound + $ingress_port_delay}] \
   -from [get_ports core_rst_n] -to [get_ports {in0_tready in1_tready}]
 

@@ -24,12 +24,3 @@ source [file join [file dirname [info script]] partition_ports.sdc]
 set ingress_inputs [get_ports -filter {direction == input} {in0_* in1_*}]
 set_input_delay {*}$partition_outside -max 410 $ingress_inputs
 set_input_delay {*}$partition_outside -min -31 $ingress_inputs
-
-# RESET TO THE STREAMS' READY
-# in0_tready and in1_tready are 0 while core_rst_n is 0, through one gate from the pin, so that no beat
-# transfers at an edge after the reset has fallen. That path is bounded to 250 ps between the partition's
-# pins, within the 450 ps that the block's pins allow (constraints/ibanda.sdc). The bound counts from pin
-# to pin: the output budget is added to it, since timing takes it from the required time.
-set ready_reset_bound 250
-set_max_delay -ignore_clock_latency [expr {$ready_reset_bound + $partition_port_delay}] \
-  -from [get_ports core_rst_n] -to [get_ports {in0_tready in1_tready}]

@@ -63,6 +63,15 @@ module ibanda (
   logic       core_reset_n;
 
   // CONDITIONER
+  // The conditioner's ready registers reset synchronously, so at the first core_clk edge after core_rst_n
+  // falls they still read 1. The raw reset takes both ready pins low at once, so that no beat transfers
+  // after the fall. What the conditioner's edge registers take before its own synchronizer asserts is
+  // cleared by that reset.
+  logic cond_in0_ready;
+  logic cond_in1_ready;
+
+  assign in0_tready = cond_in0_ready & core_rst_n;
+  assign in1_tready = cond_in1_ready & core_rst_n;
 
   llr_cond u_cond (
     .core_clk      (core_clk),
@@ -74,11 +83,11 @@ module ibanda (
     .in0_tvalid    (in0_tvalid),
     .in0_tlast     (in0_tlast),
     .in0_tuser     (in0_tuser),
-    .in0_tready    (in0_tready),
+    .in0_tready    (cond_in0_ready),
     .in1_tdata     (in1_tdata),
     .in1_tvalid    (in1_tvalid),
     .in1_tlast     (in1_tlast),
-    .in1_tready    (in1_tready),
+    .in1_tready    (cond_in1_ready),
     .cw_out_valid  (cw_valid[0]),
     .cw_out_type   (cw_type[0]),
     .cw_out_dest   (cw_dest[0]),

@@ -4,12 +4,10 @@ module cond_ingress #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             port_rst_n,      // core_rst_n as the block's pin has it, unsynchronized
   input  logic             enable,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
-  output logic             in_ready,        // to the port
-  output logic             ready,           // in_ready as registered, for the stream's own logic
+  output logic             in_ready,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
   input  logic             head_pop,
@@ -20,7 +18,7 @@ module cond_ingress #(
   localparam int DEPTH = 4;
 
   logic             edge_valid;
-  logic             edge_ready;              // ready in the cycle of the transfer
+  logic             edge_ready;              // in_ready in the cycle of the transfer
   logic [WIDTH-1:0] edge_data;
   logic [WIDTH-1:0] entry [DEPTH];
   logic [1:0]       write_ptr;
@@ -38,7 +36,7 @@ module cond_ingress #(
       edge_ready <= 1'b0;
     end else begin
       edge_valid <= in_valid;
-      edge_ready <= ready;
+      edge_ready <= in_ready;
     end
   end
 
@@ -76,20 +74,14 @@ module cond_ingress #(
   assign head_data = entry[read_ptr];
 
   // READY
-  // A beat may already sit in the edge register and another be on the wires when ready falls, so two
-  // entries are kept free while it is high. The port's in_ready is also 0 while core_rst_n is 0, from the
-  // pin through one gate, so that no beat transfers at an edge after the reset has fallen. The register
-  // itself resets on the synchronized reset, which holds it at 0 until the stream leaves reset. The
-  // synchronizer's output is not used here: timing does not trace through its asynchronous clear, so no
-  // constraint could bound that path to the pin. Only the pin reads the unsynchronized reset.
+  // A beat may already sit in the edge register and another be on the wires when in_ready falls, so
+  // two entries are kept free while it is high.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready <= 1'b0;
+      in_ready <= 1'b0;
     end else begin
-      ready <= enable & (count_next + {2'b0, ready} < 3'(DEPTH));
+      in_ready <= enable & (count_next + {2'b0, in_ready} < 3'(DEPTH));
     end
   end
-
-  assign in_ready = ready & port_rst_n;
 
 endmodule

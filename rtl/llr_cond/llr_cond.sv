@@ -80,19 +80,16 @@ module llr_cond #(
   logic [60:0] accepted1_data;
   logic        port_admit;
   logic        credit_held;
-  logic        ready0;
 
   cond_ingress #(
     .WIDTH (66)
   ) u_ingress0 (
     .clk        (core_clk),
     .rst_n      (rst_n),
-    .port_rst_n    (core_rst_n),
     .enable        (!sweep_active & !credit_wait & port_admit),
     .in_valid      (in0_tvalid),
     .in_data       ({in0_tuser, in0_tlast, in0_tdata[63:0]}),
     .in_ready      (in0_tready),
-    .ready         (ready0),
     .head_valid    (head0_valid),
     .head_data     (head0_data),
     .head_pop      (head0_pop),
@@ -105,12 +102,10 @@ module llr_cond #(
   ) u_ingress1 (
     .clk        (core_clk),
     .rst_n      (rst_n),
-    .port_rst_n (core_rst_n),
     .enable     (!sweep_active),
     .in_valid   (in1_tvalid),
     .in_data    ({in1_tlast, in1_tdata[59:0]}),
     .in_ready      (in1_tready),
-    .ready         (),
     .head_valid    (head1_valid),
     .head_data     (head1_data),
     .head_pop      (head1_pop),
@@ -128,7 +123,7 @@ module llr_cond #(
 
   assign port_read = accepted0 & accepted0_data[65] & accepted0_data[48];
   assign port_credits_next = port_credits - {3'b0, port_read} + {3'b0, credit_held};
-  assign port_admit = (port_credits_next > {3'b0, ready0});
+  assign port_admit = (port_credits_next > {3'b0, in0_tready});
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
