@@ -11,7 +11,6 @@ include scripts/sim/sim.mk
 include tb/lanes.mk
 include scripts/codes.mk
 include eco/eco.mk
-include eco/reset_eco.mk
 include scripts/clock_gating.mk
 
 .DEFAULT_GOAL := ci
@@ -49,8 +48,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # The whole sign-off: every level to GDS, then one sign-off run at a time, because each takes up to 24 GB,
 # then the project's own checks. The release reference comes before the top's run, which starts from it.
 # The final revision follows on the base conditioner, whose run must come first, and its own checks run in
-# the patched copy. The egress reset ECO of both revisions comes last, on their released tops. Every part
-# runs to its end.
+# the patched copy. Every part runs to its end.
 FINAL_CHECKS := flat-timing sim-checks check-final check-utilization check-utilization-band check-clock-gating
 
 .PHONY: signoff
@@ -69,13 +67,6 @@ signoff:
 	  done; \
 	  for target in $(FINAL_CHECKS); do \
 	    $(FINAL_MAKE) $$target || status=1; \
-	  done; \
-	else \
-	  status=1; \
-	fi; \
-	if $(MAKE) eco-flow; then \
-	  for target in signoff-eco signoff-final-eco check-route-eco eco-checks eco-bench; do \
-	    $(MAKE) $$target || status=1; \
 	  done; \
 	else \
 	  status=1; \

@@ -6,9 +6,6 @@
 REVISION ?= base
 HANDOFF_BUILD_base := $(BUILD)
 HANDOFF_BUILD_final ?= $(abspath $(BUILD))/final/src/build
-# The egress reset ECO of each revision, from a folder of links that eco/reset_eco.mk makes
-HANDOFF_BUILD_eco ?= $(abspath $(BUILD))/eco/base/layout
-HANDOFF_BUILD_final_eco ?= $(abspath $(BUILD))/eco/final/layout
 HANDOFF_BUILD = $(HANDOFF_BUILD_$(REVISION))
 HANDOFF_DIR := $(BUILD)/handoff/$(REVISION)
 HANDOFF_WORK := $(BUILD)/handoff/work/$(REVISION)

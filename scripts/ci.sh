@@ -30,8 +30,7 @@ failures=()
 #            after flow-ibanda: check-route-ibanda, sim-cases,  2            1.7
 #            sim-checks, the six layout checks (2),
 #            then final-flow and final-bench                    4 (1), 2     2.5, 1.0
-#            then eco-flow and check-route-eco                  4 (1)        3.2 (4)
-#   eco      eco-bench, both revisions' top benches             2            0.4 (4)
+#   resets   mend-bench, mend-bench-before, final-mend-bench    2            0.4 (4)
 #   benches  bench-ibanda, bench-ldpc_dec, bench-llr_cond       2            2.7
 #            model-test, check-codes, top-logic-test,           2            0.3
 #            check-cases, lanes, throughput
@@ -44,7 +43,7 @@ failures=()
 # (3) Estimates from the mutant checks of the sign-off runs on the layouts of 63653de. The netlist builds
 #     that start together in a mutant run are summed as if they peaked together (three of 11 to 12 GB at
 #     the top). The rest of a run was not measured.
-# (4) Measured on one run each of release 1.3's ECO stage and patched benches, beside other work.
+# (4) Measured on one run of release 1.3's patched benches, which held reset_phases, beside other work.
 #
 # The flows and flat timing were read from the stage logs of those layouts, sim-checks from an earlier
 # build log, equivalence from its reports, and the rest was measured on one step alone on two cores
@@ -130,14 +129,12 @@ check_lane() {
   after flat-timing
   step final-flow make "${layout[@]}" final-flow
   step final-bench make "${benches[@]}" final-bench
-  # The egress reset ECO starts from the released tops of both revisions
-  step eco-flow make "${layout[@]}" eco-flow
-  step check-route-eco make check-route-eco
 }
 
-# The patched copies' top benches need no layout
-eco_lane() {
-  step eco-bench make "${benches[@]}" eco-bench
+# The reset and shift runs of the top bench, with the reset trees' delays modelled, need no layout
+reset_lane() {
+  step mend-bench make "${benches[@]}" mend-bench
+  step mend-bench-before make "${benches[@]}" mend-bench-before
 }
 
 bench_lane() {
@@ -197,7 +194,7 @@ sample_memory() {
 sample_memory &
 sampler=$!
 lane_jobs=()
-for lane in layout_lane proof_lane check_lane bench_lane mutant_lane eco_lane; do
+for lane in layout_lane proof_lane check_lane bench_lane mutant_lane reset_lane; do
   "$lane" &
   lane_jobs+=($!)
 done
@@ -207,7 +204,7 @@ kill "$sampler"
 # REPORT
 # A step that left no status did not run, and fails.
 steps=(synth-ldpc_dec synth-llr_cond flow-ldpc_dec flow-llr_cond synth-ibanda flow-ibanda flat-timing final-flow
-       final-bench eco-flow check-route-eco eco-bench
+       final-bench mend-bench mend-bench-before
        equiv-ldpc_dec equiv-llr_cond early-ldpc_dec early-llr_cond check-clock-gating equiv-ibanda early-ibanda
        check-route-ldpc_dec check-route-llr_cond gds-repeat check-route-ibanda sim-cases sim-checks
        check-floorplan check-utilization check-utilization-band check-slvt check-channels check-final

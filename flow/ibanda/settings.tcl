@@ -45,7 +45,7 @@ set scan_ports {core_clk {58 59 60 61} egress_clk {62}}
 set max_chain_length 1500
 set chain_column 10.0
 set reset_sync_pattern {u_logic.u_reset.*}
-set sync_first_stage_pattern {*_sync.stage1*}
+set sync_first_stage_pattern {*.stage1*}         ;# bit_sync and reset_sync first stages of every name
 
 # PLACEMENT
 set place_density 0.62
