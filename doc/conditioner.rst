@@ -283,12 +283,13 @@ a pilot update).
   bits and is sent as 0x1FF, which no decoder or top register lists, so the
   target still answers it as unlisted.
 * Beats to target 8 are executed here. A read returns a type 4 beat to the top.
-  Register 0x420 returns the credits held before the read takes its own.
+  Register 0x420 returns the read credits held when the read is executed,
+  its own included.
 * A read of any other target is answered here with the error flag and the
   requested target. A write to it is ignored.
 
-The completion counters (0x410, 0x411) count in the packer, so a read right
-behind the last beat of a codeword can still return the count before it.
+The completion counters (0x410, 0x411) count in the packer, so a read can
+miss any codeword whose last beat is still in its stream's pipeline.
 
 Reset
 -----

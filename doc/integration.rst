@@ -250,9 +250,11 @@ the block's behaviour for each is given in the interface note, section *Clocks,
 resets and modes*, and at the egress edge by edge in section *Egress through a
 reset of one domain*.
 
-* Hold a reset low for at least 16 cycles of each clock, with both clocks
-  running. Each reset also crosses into the other clock domain, and every
-  register resets on a clock edge.
+* Hold each reset low for at least the edges of its clock that the interface
+  note gives (section *Clocks, resets and modes*), with both clocks running.
+  Each reset also crosses into the other clock domain, and every register
+  resets on a clock edge. The block works at that minimum with traffic in
+  flight.
 * After a core reset, ``in0_tready`` and ``in1_tready`` stay low for a further
   256 cycles while the conditioner clears its pilot memories. The demappers
   must wait for ``tready``.

@@ -72,7 +72,7 @@ An egress reset alone
   credits are released only when the last beat of their packet has been
   accepted, so nothing that was offered is lost.
 * ``eg_tvalid`` stays 0 until both sides are out of reset and the core side has
-  rewound. At the nominal clocks it is 0 at the first 15 rising edges of
+  rewound. At the nominal clocks it is 0 at the first 14 rising edges of
   ``egress_clk`` at which ``egress_rst_n`` is 1.
 
 Egress through a reset of one domain
@@ -105,13 +105,14 @@ hold window of e1, every count is one edge later.
      - cleared at e1, ``eg_tvalid`` 0 from e1 through the reset
    * - open packet
      - one abort beat at the first edge from e3 on at which the register is
-       free, then waits for ``eg_tready`` like any beat
+       free (empty, or its beat accepted at that edge), then waits for
+       ``eg_tready`` like any beat
      - dropped, and sent again from its start after the reset
    * - after the rise
      - the egress side leaves the core reset at e4, and the read side waits 7
        more edges for the pointers to settle. The first beat offered is the
        first beat of a new packet (a response or result 0).
-     - as above, at least 15 edges
+     - as above, at least 14 edges
    * - first egress cycle after the reset ends
      - nothing is offered that was not on offer before
      - ``eg_tvalid`` is 0
@@ -370,7 +371,8 @@ Profile entry
      - 0 to 12. A minislot with b = 0 carries no data. Values above 12 act as 12.
    * - 5 to 4
      - code
-     - 0 short, 1 medium, 2 long. 3 acts as short.
+     - 0 short, 1 medium, 2 long. 3 acts as short, and its results report
+       code 0.
    * - 31 to 6
      - reserved
      - read as written
@@ -438,7 +440,8 @@ magnitudes, where the first iteration had corrected every error.
 A check row is satisfied when the exclusive OR of the hard decisions (1 for
 P < 0) of its bits, read before its block row updates them, is 0. Decoding stops
 after the first iteration in which every check row was satisfied and no update
-changed the sign of a posterior, and otherwise after the iteration limit. The
+changed the hard decision (P < 0) of a posterior, and otherwise after the
+iteration limit. The
 result is the hard decisions of bits 0 to k - 1.
 
 The block sustains at least 2,228 Mbit/s of coded bits, the peak rate of both
@@ -451,8 +454,8 @@ Configuration registers
 -----------------------
 
 Registers are 32 bits. Reserved bits read 0, unless stated otherwise. A read of
-an offset that is not listed returns 0 with the error flag set, and a write to
-it is ignored.
+a target or an offset that is not listed returns 0 with the error flag set, and
+a write to it is ignored.
 
 Conditioner (target 8)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -492,7 +495,7 @@ Conditioner (target 8)
    * - 0x420
      - RO
      - 8
-     - read credits held when this read was accepted, its own included, bits 3
+     - read credits held when the read is executed, its own included, bits 3
        to 0
 
 The profile tables are not cleared by a reset, and must be written before use.
@@ -581,15 +584,20 @@ Every packet starts with a header beat and ends with ``eg_tlast`` = 1.
 
 Result header bits: 7 to 0 sequence number, 9 to 8 code, 10 stream, 14 to 11
 iterations used, 15 converged, 16 padded, 18 to 17 decoder, the rest 0. Data
-beat w carries information bits 128w to 128w + 127, bit 0 first, and bits past
-k are 0.
+beat w carries information bit 128w + j in ``eg_tdata[j]``, and bits past k
+are 0.
 
 Response bits: 31 to 0 read data, 39 to 32 tag, 43 to 40 target, 44 error, the
 rest 0.
 
 Results leave in sequence order. Sequence numbers count completed codewords of
 both streams in completion order, modulo 256, and a codeword of stream 0 that
-completes in the same cycle as one of stream 1 gets the lower number.
+completes in the same cycle as one of stream 1 gets the lower number. A
+codeword completes when the conditioner closes it, which can be long after its
+last beat while its stream waits for a slot, so the order of results of
+different streams at the ports is free. Within a stream it is the order of the
+ports. This sequence order is the arrival order in which the block returns its
+results.
 Responses of one target leave in request order. The order between results and
 responses, and between responses of different targets, is free.
 
@@ -763,8 +771,9 @@ Requests that meet
        ahead of it the old one.
    * - The same for stream 1
      - The write takes effect within 16 cycles after every beat ahead of it on
-       stream 0 has been taken in. Beats of stream 1 in that window may see
-       either entry.
+       stream 0 has been taken in. Beats of stream 1 accepted in that window,
+       and those accepted before it that still wait in the stream's input (up
+       to 4), may see either entry.
    * - A pilot beat and a later data or pilot beat of the same minislot and stream
      - The later beat sees the update, however close they are.
    * - Both streams complete a codeword in one cycle
@@ -777,10 +786,23 @@ Requests that meet
      - The current codeword keeps its settings. The write applies from the next
        codeword.
    * - A configuration read of a map entry that a pilot beat updates
-     - The response holds the entry from before or after the update.
-   * - A read of a codeword counter (0x410, 0x411) right behind the last beat of
-       a codeword
-     - The response may hold the count from before that codeword.
+     - The response holds the entry from before or after the update. For
+       stream 1 the response may also miss the pilot beats still in that
+       stream's input (up to 4), which wait there while the stream waits for a
+       slot.
+   * - A read of a codeword counter (0x410, 0x411) behind the last beat of a
+       codeword
+     - The response counts the codewords that the packer has closed, so it can
+       miss any codeword whose last beat is still in its stream's pipeline, as
+       it is while the stream waits for a slot.
+   * - A configuration read of a profile entry behind a write of it
+     - The read returns the written value.
+   * - A write of ``ref_exp`` (0x400, 0x401) while pilot beats of its stream are
+       in flight
+     - As for a profile entry of that stream.
+   * - A read of 0x420 while a credit returns
+     - The credit is held again within 15 ``core_clk`` cycles after the last
+       beat of its response is accepted.
 
 Final revision
 --------------
