@@ -11,6 +11,7 @@ include scripts/sim/sim.mk
 include tb/lanes.mk
 include scripts/codes.mk
 include eco/eco.mk
+include tb/mends.mk
 include scripts/clock_gating.mk
 
 .DEFAULT_GOAL := ci

@@ -109,7 +109,7 @@ reason = "With scan_en at 0 in functional mode, scan_in reaches only the unselec
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "egress_rst_n"]
-reason = "Each raw reset reaches only reset synchronizers (the top's own and the partitions'), whose flops assert asynchronously and release on their own clock"
+reason = "Each raw reset reaches only synchronizers: reset synchronizers (the top's own and the partitions'), whose flops assert asynchronously and release on their own clock, and for egress_rst_n the two-flop u_egress_reset_sample on egress_clk. core_rst_n also gates the ready outputs in0_tready and in1_tready, a path to the pins that no register samples"
 
 [[crossing]]
 scheme = "synchroniser"

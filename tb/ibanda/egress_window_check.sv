@@ -80,8 +80,9 @@ module egress_window_check (
     edge_time = $time;
     window_edges++;
 
-    // The beat that an egress reset left undefined must be cleared at this edge
-    if (clear_due) begin
+    // The beat that an egress reset left undefined must be cleared at this edge. Nothing is a beat while
+    // shifting.
+    if (clear_due && !shifting) begin
       clear_due = 0;
       last = step_time.size() - 1;
       while (last >= 0 && step_time[last] >= edge_time)
@@ -98,7 +99,7 @@ module egress_window_check (
     while (first > 0 && step_time[first] > edge_time - longint'(LOAD_WINDOW_PS))
       first--;
 
-    if (last > first) begin
+    if (last > first && !shifting) begin
       previous = step_value[first];
       falling = previous[EGRESS_RESET] === 1'b1;
       loading = previous[FIFO_READ] === 1'b1 || previous[SEND_ABORT] === 1'b1;
