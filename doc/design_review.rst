@@ -413,15 +413,15 @@ fail on a fault put into a copy of the patched RTL by hand.
      - The top bench's resets last 20 to 80 cycles. A shorter reset is out
        of the specification and is not run.
 
-Egress reset ECO
-----------------
+Egress side through the resets
+------------------------------
 
-The plan of release 1.3's egress reset ECO (plan, section *Egress reset ECO*)
-was read before its RTL was committed by a reviewer who had no part in it and
+The plan of release 1.3's egress reset change (plan, section *Egress side
+through the resets*) was read before its RTL was committed by a reviewer who had no part in it and
 had the requirements, the specification, the plan of the change and release
 1.2's RTL of the top's reset and egress path. The reviewer worked each reset's
 edges through both clock domains. Findings R13-1 to R13-6 are that reading.
-Runs are those of the patched copies' top benches (``make eco-bench``).
+Runs are those of the top bench (``make mend-bench``).
 
 .. list-table::
    :header-rows: 1
@@ -455,12 +455,10 @@ Runs are those of the patched copies' top benches (``make eco-bench``).
        count either way is therefore offset by their difference, which no
        constraint bounds.
      - medium
-     - None in this release. The interface note states that the window
-       follows the reset's arrival inside the block and that a receiver must
-       not take a beat while ``egress_rst_n`` is 0. Bounding it needs timed
-       reset arcs and a constraint from the pin to the acceptance flop.
-     - Open item in the README. Not simulated: the benches run without
-       delays.
+     - The acceptance is decided from ``egress_rst_n`` at the pin, sampled by
+       ``u_egress_reset_sample`` and timed as an egress input (R14-2).
+     - ``test=egress_reset_tree``, with the reset tree's delay modelled, and
+       the setup and hold of that path in sign-off.
    * - R13-3
      - The plan said every word that ``fifo_available`` shows holds a whole
        beat. A core reset inside the window of the first ``core_clk`` edge
@@ -468,27 +466,25 @@ Runs are those of the patched copies' top benches (``make eco-bench``).
        write it at the next edge.
      - low
      - The argument now covers that write too. It becomes readable no
-       earlier than the pointer jump, so at the same edge as the core reset
-       on the read side, which then reads no more.
-     - The plan's argument, with the margin of 740.7 ps less a setup
-       window. ``test=reset_phases`` steps the fall across ``core_clk`` edges
-       as well.
+       earlier than the pointer jump, which comes after the read side has
+       stopped (R14-3).
+     - The plan's argument. ``test=reset_phases`` steps the fall across
+       ``core_clk`` edges as well.
    * - R13-4
      - The plan's costs said loading stops one edge later than in release
        1.2. It stops two edges later (from e3, against none after the fall).
      - low
      - Corrected.
-     - Plan, section *Egress reset ECO*.
+     - Plan, section *Egress side through the resets*.
    * - R13-5
      - The plan did not say whether the two new synchronizer flops are
        scanned.
      - low
      - They are scan flops and go into chain 62 of ``egress_clk``, as every
        other ``bit_sync`` does. Only the flops of ``reset_sync`` stay off the
-       chains. The ECO stitches every new register in front of the nearest
-       chain register on its own clock.
-     - ``make sim-checks`` on the ECO layouts (scan shift through every
-       chain and the count of flops off the chains).
+       chains.
+     - ``make sim-checks`` (scan shift through every chain and the count of
+       flops off the chains).
    * - R13-6
      - The interface gave no minimum width for ``egress_rst_n``. A pulse
        shorter than a clear pin's minimum width could reset one of its two
@@ -498,3 +494,60 @@ Runs are those of the patched copies' top benches (``make eco-bench``).
        ``egress_clk``. Interface note, section *Clocks, resets and modes*.
      - A bench check on every egress reset of every top run, seen failing
        with ``+egress_reset_edges=1``.
+
+Resets and the shift mode
+-------------------------
+
+Four faults at the resets and in the shift mode were found after release 1.3
+by reading the RTL and the constraints against the interface note and by
+directed runs. Both revisions were laid out again with the fixes. Each case
+has a run of the top bench that fails on the RTL before the fix (``make
+mend-bench-before``) and passes after it (``make mend-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14-1
+     - A beat on offer when ``core_rst_n`` falls was taken at the first edge
+       of the reset, because the conditioner's ready registers reset
+       synchronously and still read 1. The conditioner dropped it, and the
+       stream's discard then ran through the next burst.
+     - high
+     - ``in0_tready`` and ``in1_tready`` are gated with the raw
+       ``core_rst_n`` at the top, bounded to 300 ps from pin to pin.
+     - ``test=reset_on_offer``, on both streams and with a configuration
+       beat.
+   * - R14-2
+     - An egress reset falling a little before an edge could count a last
+       beat that the receiver, seeing the reset at that edge, did not take,
+       since the decision used the synchronizer's output, a reset tree after
+       the pin. The packet was never sent again. This is R13-2.
+     - high
+     - The decision uses ``egress_rst_n`` at the pin, sampled by
+       ``u_egress_reset_sample`` and timed as an egress input.
+     - ``test=egress_reset_tree``, with the reset tree's delay modelled.
+   * - R14-3
+     - The margin against a stale FIFO word after a core reset rested on the
+       skew between the core reset's arrivals at ``u_core_reset`` and
+       ``u_core_reset_egress``, which nothing bounded below the four core
+       periods of the reset bound. At 1,900 ps of skew an old beat was
+       offered again.
+     - high
+     - After a core reset the write pointer moves only at the fourth edge
+       after ``u_core_reset`` releases, later than the read side can still
+       load at any skew within the bound.
+     - ``test=core_reset_skew``, with the skew modelled at 1,900 and
+       2,962 ps.
+   * - R14-4
+     - Every concurrent assertion was disabled by its reset alone, so
+       ``beat_stable`` and, in the final revision, ``confirm_without_packet``
+       fired in the shift mode.
+     - low
+     - Each assertion is also disabled while ``scan_en`` is 1.
+     - ``test=shift_mode``.

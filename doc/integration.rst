@@ -124,14 +124,6 @@ The base revision ships first. The final revision follows with the final RTL
 drop and replaces every view, but its LEF keeps the outline and pins of the
 base revision (see `Final drop`_).
 
-Release 1.3 replaces the top of each revision by its egress reset ECO, which
-changes no partition, no pin and no released cell's place. ``make
-eco-handoff`` writes the two sets into ``build/handoff/eco/`` and
-``build/handoff/final_eco/``, from a build folder of links in which the
-released partitions stand beside the ECO's top (``HANDOFF_BUILD_eco`` and
-``HANDOFF_BUILD_final_eco``). The partitions' views in them equal release
-1.2's.
-
 Timing figures
 --------------
 
@@ -260,12 +252,15 @@ reset of one domain*.
   must wait for ``tready``.
 * While ``scan_en`` is 1 the synchronizers hold their outputs inactive, so a
   reset has no effect during shifting.
-* A receiver on ``eg_*`` must not take a beat while ``egress_rst_n`` is 0. The
-  block decides whether a last beat was taken at an internal flop, whose
-  window lies a reset-tree delay after the pin. Within that delay of the
-  reset's fall the block may count a last beat that the receiver did not take,
-  which loses that packet, or send again one that it took (review row R13-2,
-  open).
+* A receiver on ``eg_*`` must not take a beat while ``egress_rst_n`` is 0.
+  The block judges ``egress_rst_n`` at the pin as the receiver does, so a
+  change of ``egress_rst_n`` must be timed against ``egress_clk`` like
+  ``eg_tready``: one that comes in the 350 ps before an edge may count at
+  either edge (interface note, section *Egress through a reset of one
+  domain*).
+* A demapper must not send a beat in the 300 ps after ``core_rst_n`` falls.
+  ``in0_tready`` and ``in1_tready`` follow the reset to 0 within that time,
+  and a beat taken in it is lost.
 
 Power
 -----

@@ -49,7 +49,11 @@ A core reset alone
 * Every codeword in flight is dropped: slots, decoders, reorder buffers, the
   sequence table and the response queues are emptied, the sequence number
   restarts at 0 and the conditioner holds 8 read credits again.
-* ``in0_tready`` and ``in1_tready`` are 0 during the reset. They rise at the
+* ``in0_tready`` and ``in1_tready`` follow ``core_rst_n`` to 0 through one
+  gate, at most 300 ps after its fall at the pins, and stay 0 through the
+  reset. They are 0 at every rising edge of ``core_clk`` that comes 300 ps or
+  more after the fall, so a beat on offer stays on offer. A beat that
+  transfers at an edge within those 300 ps is lost. They rise at the
   259th rising edge of ``core_clk`` at which ``core_rst_n`` is 1, after the
   conditioner's synchronizer (two edges), the sweep of the pilot history and
   the reliability map to zero (256 cycles) and the ready register, so a beat
@@ -117,19 +121,15 @@ hold window of e1, every count is one edge later.
      - nothing is offered that was not on offer before
      - ``eg_tvalid`` is 0
 
-A beat is accepted at a rising edge of ``egress_clk`` only if ``egress_rst_n``
-is still 1 at that edge as the block's acceptance flop sees it. If the reset
-falls within that flop's window, the beat counts either way, but once. The
-window follows the reset's arrival inside the block, not the pin, so a receiver
-must not take a beat while ``egress_rst_n`` is 0. Between the fall of
-``egress_rst_n`` and e1 the port may show any value.
-
-Release 1.2 did not hold the first rule. Its egress side took the core reset
-as the synchronizer asserted it, asynchronously, to choose between a FIFO beat,
-an abort beat and no load, and the core side cleared the FIFO words at its own
-next edge. A core reset falling near an egress edge could leave a beat whose
-fields came from different choices, and it stayed on offer. Its abort beat was
-also loaded at e1.
+A beat is accepted at a rising edge of ``egress_clk`` only if ``eg_tready``
+and ``egress_rst_n`` are both 1 at that edge at the pins, and a receiver must
+not take a beat while ``egress_rst_n`` is 0. The block takes ``egress_rst_n``
+for this decision from the pin through one flop on ``egress_clk``, timed as an
+input: a change up to 900 ps after an edge counts from the next edge. Only a
+change in the 350 ps before an edge, within that flop's setup and hold window,
+may count at that edge or at the next, and the last beat then counts either
+way, but once. Between the fall of ``egress_rst_n`` and e1 the port may show
+any value.
 
 No port accepts a transfer while the logic behind it is in reset. ``eg_tready``
 is ignored while the egress side is in reset.

@@ -1000,85 +1000,61 @@ from the base revision on:
 The block outline and every pin stay exactly where the base revision put them.
 Partition outlines and ports may be redrawn inside the block.
 
-Egress reset ECO
-----------------
+Egress side through the resets
+------------------------------
 
-Release 1.2's egress side saw ``core_rst_n`` through ``u_core_reset_egress``, a
-reset synchronizer on ``egress_clk`` whose flops assert asynchronously, and used
-its output as a plain signal in ``top_egress_out``: in ``fifo_read``, in
-``abort_next`` (which selects an abort beat and clears ``eg_tdata`` through its
-D inputs), in the enable of the data register's clock gate, and in the next
-state of ``cut``, ``current`` and the completed-packet count. None of these
-registers is cleared by a core reset, since a beat on offer must stay on offer.
-The core side also cleared the FIFO words at its first edge with its own
-synchronized reset low. A core reset falling inside the window of an egress
-edge could therefore load some of the output register's 131 flops as a FIFO
-beat, some as an abort beat and some not at all, and the mixed beat stayed on
-offer.
-
-The fix:
+Either reset can fall at any phase of both clocks, and the egress side must
+still offer whole beats and count exactly the packets that the receiver took.
+We meet that as follows.
 
 * ``top_reset_ctrl`` takes the output of ``u_core_reset_egress`` through a
   two-flop ``bit_sync`` (``u_core_reset_egress_hold``), and
   ``core_reset_egress_n`` is that output ORed with ``scan_en``. Every egress
-  use of the core reset then changes only just after an ``egress_clk`` edge.
-* The 16 FIFO words lose their reset. They are data registers that the
-  pointers qualify, and the read side may load one for two edges after a core
-  reset falls.
-* The completed-packet count is stepped from a flop that decides the
-  acceptance of a last beat and a second flop behind it, neither cleared by
-  an egress reset (review row R13-1). The final revision already had the first
-  flop.
-* The egress reset keeps its asynchronously asserted path into the output
-  register, because it clears every register that it reaches at the next edge.
+  use of the core reset then changes only just after an ``egress_clk`` edge,
+  so a core reset never chooses the output register's load inside its window.
+* The 16 FIFO words carry no reset. They are data registers that the pointers
+  qualify, and the read side may load one for two edges after a core reset
+  falls.
+* After a core reset the write pointer moves to zero only at the fourth
+  ``core_clk`` edge after ``u_core_reset`` releases. With a reset of at least 8
+  edges that is at least 13 core periods (9,629 ps) after the fall at the pin.
+  The read side has stopped loading by the raw reset's bound in the constraints
+  (four core periods, 2,962.8 ps) plus two egress edges and a setup window,
+  under 5.6 ns after the fall, so it cannot load a stale word or see the
+  pointer jump at any skew between the two synchronizers that the constraints
+  allow. After an egress reset alone the pointer moves at once, since the
+  egress side is cleared by then.
+* The acceptance of a last beat is decided from ``egress_rst_n`` at the pin,
+  sampled by ``u_egress_reset_sample`` and timed as an ``egress_clk`` input
+  with 900 ps of input delay, as a receiver at the pins judges it. The
+  completed-packet count steps from a flop that takes the beat's acceptance
+  and a second flop behind it, when that sample shows that ``egress_rst_n``
+  was 1 at the edge. Neither flop is cleared by an egress reset. The raw
+  reset's synchronizer, up to four core periods after the pin, takes no part.
+* ``in0_tready`` and ``in1_tready`` are the conditioner's ready outputs gated
+  with the raw ``core_rst_n`` at the top, so that no beat transfers after the
+  fall. The path is bounded to 300 ps from pin to pin.
+* Every concurrent assertion is disabled while ``scan_en`` is 1.
 
-The read side cannot load a stale word. A core reset falling at t moves the
-write pointer at the second ``core_clk`` edge after t at the earliest (the
-settle counter reloads at the first edge, and ``core_fifo_ready`` then holds
-the pointer), so no earlier than t + 740.7 ps, and the last write that the
-packetizer can still make lands at that same edge. The Gray write pointer
-reaches the read side through two flops, and the core reset through its own
-two flops, whose first stage samples at the first egress edge a setup window
-after t. The pointer's first stage samples at the first egress edge after
-t + 740.7 ps, which is never earlier. ``fifo_read``, which includes
-``core_reset_egress_n``, is therefore 0 from the edge at which a jumped pointer
-or that last word could first be seen, with a margin of 740.7 ps less a setup
-window and the skew between the two synchronizers' reset arrivals.
-
-Costs are four flops in the base (three in the final revision), a few gates,
-and the removal of the words' reset gating. The egress side stops loading FIFO
-beats two edges later than release 1.2 did (from e3 on) and leaves the core
-reset two edges later. Neither shows in the packets, because the core side
+The egress side stops loading FIFO beats at e3 after a core reset and leaves
+the core reset at e4. Neither shows in the packets, because the core side
 starts no packet for at least 259 core cycles after its reset. The completed
 count steps two egress edges after the last beat, which the core side's rewind
 after an egress reset waits out by far.
-
-The change goes in as an ECO on release 1.2's routed top of each revision, so
-that the chip's floorplan keeps the released block. The patched RTL is
-synthesized, the changed registers' fan-in cones are copied into the routed
-database, dead gates are swept, the released cells are locked while the new
-ones are placed and repaired, and the changed nets are routed incrementally.
-Its targets:
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - value
-   * - released cells moved
-     - 0
-   * - released cells removed
-     - only those swept as dead logic
-   * - partitions (views and GDS)
-     - byte for byte those of release 1.2
-   * - clock tree
-     - unchanged but for the new registers on existing leaf nets
-   * - outline, ports, pins and pin order
-     - unchanged
+   * - ``core_rst_n`` to ``in0_tready`` and ``in1_tready``
+     - at most 300 ps, pin to pin
+   * - ``egress_rst_n`` to ``u_egress_reset_sample``
+     - setup and hold met with 900 ps and 0 ps of input delay
+   * - raw resets to every synchronizer
+     - at most four core periods (2,962.8 ps)
    * - setup at SS and hold at FF
-     - met, and no more than 5 ps under release 1.2's sign-off figures
-   * - routing and antennas
-     - no violation
+     - met at every level, in both revisions
 
 Verification and flow
 ---------------------

@@ -230,7 +230,8 @@ in the output register when the core side reset, and abort beats.
 Resets
 ------
 
-``u_reset`` synchronizes each reset twice, once into each clock.
+``u_reset`` synchronizes each reset twice, once into each clock, and samples
+``egress_rst_n`` once more as an input of ``egress_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -250,32 +251,38 @@ Resets
    * - ``u_core_reset_egress``
      - ``core_rst_n``
      - ``egress_clk``
-     - through two more flops (``u_core_reset_egress_hold``, release 1.3):
-       the read pointer, the completed count, the choice of the output
-       register's load
+     - through two more flops (``u_core_reset_egress_hold``): the read
+       pointer, the completed count, the choice of the output register's load
    * - ``u_egress_reset_core``
      - ``egress_rst_n``
      - ``core_clk``
      - the write pointer, rewinds the packetizer
+   * - ``u_egress_reset_sample``
+     - ``egress_rst_n``
+     - ``egress_clk``
+     - nothing: a two-flop ``bit_sync`` whose first stage takes the pin's level
+       at each edge, for the acceptance of a last beat
 
 A reset moves a Gray pointer or count by more than one step, so the side that
 reads it waits until its synchronizer holds the new value. Each side holds its
 FIFO pointer at zero while either reset is asserted and for a settle window
 after both are released: 15 ``core_clk`` cycles (11.1 ns) on the write side
-and 7 ``egress_clk`` cycles (8.75 ns) on the read side. The slowest settle is
+and 7 ``egress_clk`` cycles (8.75 ns) on the read side. After a core reset the
+write side moves its pointer to zero only from the fourth edge of its window. The slowest settle is
 one cycle of the writing clock plus three of the reading clock, 4.5 ns in the
 worse direction. The release logic uses the completed count 15 cycles after a
 core reset.
 
 The egress reset takes the FIFO read port off at once, since it clears the
-output register at the next edge in any case. From release 1.3 the core reset
-reaches the egress side through ``u_core_reset_egress`` and two more flops, so
-it changes the output register's load only just after an ``egress_clk`` edge,
-and the FIFO words carry no reset. In release 1.2 the core reset's synchronizer
-output, asserted asynchronously, chose the load directly, and the core side
-cleared the words at its own edge, which could leave a mixed beat on offer
-(plan, section *Egress reset ECO*). The completed count steps from a flop
-behind the acceptance flop, two edges after the last beat.
+output register at the next edge in any case. The core reset reaches the
+egress side through ``u_core_reset_egress`` and two more flops, so it changes
+the output register's load only just after an ``egress_clk`` edge, and the
+FIFO words carry no reset. After a core reset the write pointer keeps its
+value until the fourth ``core_clk`` edge after ``u_core_reset`` releases, so
+the read side has stopped before it can see the pointer move (plan, section
+*Egress side through the resets*). The completed count steps two edges after a
+last beat was accepted, when ``u_egress_reset_sample`` shows that
+``egress_rst_n`` was 1 at the pin at that edge.
 
 A core reset alone:
 
@@ -317,7 +324,9 @@ core synchronizer.
 Checks
 ------
 
-Concurrent assertions in the RTL cover these rules.
+Concurrent assertions in the RTL cover these rules. Each is disabled in its
+module's reset and while ``scan_en`` is 1, because in the shift mode every
+clock gate is open and the registers load in every cycle.
 
 .. list-table::
    :header-rows: 1
