@@ -689,7 +689,8 @@ with its derate at SS.
 
 ``u_cond``'s outputs ``in*_tready`` face the block's pins, where the top's
 budget of 300 ps applies. The 444 ps partition budget leaves 144 ps for the
-top's port buffer and the short wire to the west pins. ``dec_id`` is a static
+top's gate with the raw ``core_rst_n``, its port buffer and the short wire to
+the west pins. ``dec_id`` is a static
 tie and has no budget. The raw ``core_rst_n`` into each partition's
 synchronizer is bounded by a maximum delay, not by this budget.
 

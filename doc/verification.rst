@@ -1129,9 +1129,9 @@ the existing runs, so the top bench keeps its twelve.
 * The ingress drivers require ``in0_tready`` and ``in1_tready`` to be 1 first
   at exactly the 260th edge after every core reset, the power-on reset
   included. The base bench only required 0 for 256 edges.
-* The monitor requires ``eg_tvalid`` to be 0 at the first 15 egress edges
-  after every egress reset. The earliest rise seen in ``egress_reset`` was at
-  the 16th edge.
+* The monitor requires ``eg_tvalid`` to be 0 at the first 14 egress edges
+  after every egress reset, as the interface note gives. The earliest rise
+  seen in ``egress_reset`` was at the 16th edge.
 * ``workload`` fails below 2,228 Mbit/s of coded bits.
 * The decoder's ``statistics`` run sends the codeword of seed 30 at 3 dB with
   the iteration limit set to its first iteration in which every check row was
@@ -1402,16 +1402,17 @@ sign-off bench check in Verilator. In reset it is covered by
 Release 1.3
 -----------
 
-Release 1.3 puts the egress reset fix onto the released tops as an ECO. The
-released RTL and benches stay as they were, and the fix and its test are the
-patches ``eco/egress_reset.patch`` and ``eco/egress_reset_final.patch``,
-which ``make eco-bench`` applies to copies of the tree before running the top
-bench there.
+Release 1.3 changed the egress side through a core reset (plan, section
+*Egress side through the resets*). It was first laid out as an ECO, with the
+change and its test as patches (``eco/egress_reset.patch``,
+``eco/egress_reset_final.patch``, which run at 1c5d320). Both are now part of
+the RTL and the top bench, and ``make mend-bench`` runs ``reset_phases`` in
+the base and ``make final-mend-bench`` in the final revision.
 
 Reset phases
 ~~~~~~~~~~~~
 
-``test=reset_phases`` (patched top bench) steps 1,028 resets across the
+``test=reset_phases`` steps 1,028 resets across the
 egress period in 5 ps steps: core resets and egress resets alone, each with
 ``eg_tready`` high and low, falls and rises in different orders, and extra
 points on an egress edge, 1, 49, 50 and 51 ps before one, on a ``core_clk``
@@ -1422,7 +1423,7 @@ held to the interface note's counts (section *Egress through a reset of one
 domain*): no FIFO beat loaded from e3 on, exactly one abort beat at the first
 free edge from e3 on, nothing new in the first egress cycle after a core
 reset, a new packet first, and ``eg_tvalid`` 0 from e1 of an egress reset for
-15 edges after it. A fall inside the window may count one edge later. The
+14 edges after it. A fall inside the window may count one edge later. The
 monitor and the scoreboard check every beat as in every run.
 
 Zero-delay simulation cannot mix the bits of one edge, so
@@ -1444,17 +1445,17 @@ only, and ``reset_phases`` is not a sign-off run.
      - misses
      - mixed beats
      - load controls inside the window
-   * - release 1.2 (``make eco-bench-released``)
+   * - release 1.2 (``make eco-bench-released`` at 1c5d320)
      - BENCH FAIL
      - 268
      - 11
      - 22
-   * - base with the patch
+   * - base
      - BENCH PASS
      - 0
      - 0
      - 0
-   * - final revision with both patches
+   * - final revision
      - BENCH PASS
      - 0
      - 0

@@ -30,7 +30,8 @@ failures=()
 #            after flow-ibanda: check-route-ibanda, sim-cases,  2            1.7
 #            sim-checks, the six layout checks (2),
 #            then final-flow and final-bench                    4 (1), 2     2.5, 1.0
-#   resets   mend-bench, mend-bench-before, final-mend-bench    2            0.4 (4)
+#   resets   mend-bench, mend-bench-before, then after          2            0.4 (4)
+#            final-bench: final-mend-bench, final-mend-bench-before
 #   benches  bench-ibanda, bench-ldpc_dec, bench-llr_cond       2            2.7
 #            model-test, check-codes, top-logic-test,           2            0.3
 #            check-cases, lanes, throughput
@@ -131,10 +132,14 @@ check_lane() {
   step final-bench make "${benches[@]}" final-bench
 }
 
-# The reset and shift runs of the top bench, with the reset trees' delays modelled, need no layout
+# The reset and shift runs of the top bench, with the reset trees' delays modelled, need no layout. The
+# final revision's copy is written by final-flow and read by final-bench, so its runs follow them.
 reset_lane() {
   step mend-bench make "${benches[@]}" mend-bench
   step mend-bench-before make "${benches[@]}" mend-bench-before
+  after final-bench
+  step final-mend-bench make "${benches[@]}" final-mend-bench
+  step final-mend-bench-before make "${benches[@]}" final-mend-bench-before
 }
 
 bench_lane() {
@@ -204,7 +209,7 @@ kill "$sampler"
 # REPORT
 # A step that left no status did not run, and fails.
 steps=(synth-ldpc_dec synth-llr_cond flow-ldpc_dec flow-llr_cond synth-ibanda flow-ibanda flat-timing final-flow
-       final-bench mend-bench mend-bench-before
+       final-bench mend-bench mend-bench-before final-mend-bench final-mend-bench-before
        equiv-ldpc_dec equiv-llr_cond early-ldpc_dec early-llr_cond check-clock-gating equiv-ibanda early-ibanda
        check-route-ldpc_dec check-route-llr_cond gds-repeat check-route-ibanda sim-cases sim-checks
        check-floorplan check-utilization check-utilization-band check-slvt check-channels check-final
