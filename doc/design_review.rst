@@ -408,8 +408,8 @@ fail on a fault put into a copy of the patched RTL by hand.
        reset of one edge had released it, giving 9 credits against the
        response queue's 8 entries.
      - medium
-     - ``core_rst_n`` must stay low for at least 8 core clock edges.
-       Interface note, section *Clocks, resets and modes*.
+     - A minimum length of ``core_rst_n`` in core clock edges. Interface
+       note, section *Clocks, resets and modes*.
      - The top bench's resets last 20 to 80 cycles. A shorter reset is out
        of the specification and is not run.
 
@@ -490,8 +490,8 @@ Runs are those of the top bench (``make mend-bench``).
        shorter than a clear pin's minimum width could reset one of its two
        synchronizers and not the other.
      - low
-     - ``egress_rst_n`` must stay low for at least 2 rising edges of
-       ``egress_clk``. Interface note, section *Clocks, resets and modes*.
+     - A minimum length of ``egress_rst_n`` in ``egress_clk`` edges.
+       Interface note, section *Clocks, resets and modes*.
      - A bench check on every egress reset of every top run, seen failing
        with ``+egress_reset_edges=1``.
 

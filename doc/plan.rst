@@ -1017,8 +1017,9 @@ We meet that as follows.
   qualify, and the read side may load one for two edges after a core reset
   falls.
 * After a core reset the write pointer moves to zero only at the fourth
-  ``core_clk`` edge after ``u_core_reset`` releases. With a reset of at least 8
-  edges that is at least 13 core periods (9,629 ps) after the fall at the pin.
+  ``core_clk`` edge after ``u_core_reset`` releases. With a reset of the
+  interface's minimum length that is at least 13 core periods (9,629 ps) after
+  the fall at the pin.
   The read side has stopped loading by the raw reset's bound in the constraints
   (four core periods, 2,962.8 ps) plus two egress edges and a setup window,
   under 5.6 ns after the fall, so it cannot load a stale word or see the

@@ -250,6 +250,34 @@ Test plan
        as the model gives it, so a slot that reads its codeword with another
        slot's word count fails.
      - sequence order, same-cycle rule, four conditioner slots
+   * - ``reset_on_offer``
+     - ``core_rst_n`` falls 200 ps after the edge that puts a ``tlast`` beat on
+       offer, on each stream, and with a configuration write on offer. Both
+       ``tready`` outputs must be 0 at every edge in the reset, no beat may
+       transfer in it, and the burst of two codewords sent after the ports
+       reopen must be decoded. The sign-off run ``core_reset`` holds it too.
+     - R14-1, core reset alone
+   * - ``shift_mode``
+     - traffic, then both clocks at 10 ns with ``scan_en`` 1 and random
+       ``scan_in`` for 200 cycles of each. No assertion may fire. The sign-off
+       run ``egress_reset`` holds it too.
+     - R14-4
+   * - ``egress_reset_tree`` (simulator only)
+     - ``egress_rst_n`` reaches ``u_egress_reset`` and ``u_egress_reset_core``
+       1,000 or 2,962 ps late, and falls 100 to 1,150 ps before the edge that
+       would take the last beat of a result or a response, which the receiver
+       then leaves. Every packet must arrive exactly once.
+     - R14-2, R13-2
+   * - ``core_reset_skew`` (simulator only)
+     - ``u_core_reset_egress`` sees ``core_rst_n`` 1,900 or 2,962 ps after
+       ``u_core_reset``, with the FIFO idle after a full wrap, at eight phases
+       of the fall. No beat may be offered between the fall and the ports'
+       reopening.
+     - R14-3
+   * - ``reset_phases`` (simulator only)
+     - 1,028 resets stepped across the egress period, with a window check on
+       the output register (section *Release 1.3*)
+     - R13-1, egress through a reset of one domain
 
 Choices the bench makes
 -----------------------
@@ -1472,9 +1500,9 @@ with the patches, the workload at 2,542 Mbit/s.
 Reset widths
 ~~~~~~~~~~~~
 
-The top bench misses any core reset shorter than 8 rising edges of
-``core_clk`` and any egress reset shorter than 2 of ``egress_clk``, the power-on
-reset included. ``+core_reset_edges=N`` and ``+egress_reset_edges=N`` set the
+The top bench misses any core or egress reset shorter than the interface
+note's minimum (section *Clocks, resets and modes*), the power-on reset
+included. ``+core_reset_edges=N`` and ``+egress_reset_edges=N`` set the
 length of every reset of a run: ``test=core_reset`` with N = 4 and N = 7 fails
 ("core_rst_n was low for 4 rising edges of core_clk, at least 8 required"),
 N = 8 passes, and ``test=egress_reset`` with N = 1 fails.
