@@ -38,6 +38,23 @@ output_ns = [0.0, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# egress_rst_n also reaches u_egress_reset_sample, which decides the acceptance of a last beat from the
+# pin's level at each egress_clk edge, so it has the budget of an egress input with a window of 350 ps
+# before each edge (constraints/ibanda.sdc)
+[[timing.port]]
+name = "egress_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.900]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "egress_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 9.650]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
