@@ -1,18 +1,18 @@
 name,figure,value
 ibanda,bench_throughput_mbps,2542
-ibanda,cell_area_um2,3250.67
+ibanda,cell_area_um2,3199.65
 ibanda,core_area_um2,267462
 ibanda,die_area_um2,267462
-ibanda,excepted_endpoints,766
-ibanda,exceptions,10
-ibanda,hold_slack_ns,0.008195
-ibanda,max_delays_ns,53.7035
+ibanda,excepted_endpoints,786
+ibanda,exceptions,13
+ibanda,hold_slack_ns,0.006352
+ibanda,max_delays_ns,54.3035
 ibanda,period_ns,0.7407
-ibanda,power_mw,470.713
-ibanda,setup_slack_ns,0.009859
-ibanda,synth_cells,12710
-ibanda,timed_endpoints,27755
-ibanda,wire_length_um,304753
+ibanda,power_mw,470.698
+ibanda,setup_slack_ns,0.031506
+ibanda,synth_cells,12458
+ibanda,timed_endpoints,27778
+ibanda,wire_length_um,302235
 ibanda_eco,bench_throughput_mbps,2542
 ibanda_eco,cell_area_um2,3255.58
 ibanda_eco,core_area_um2,267462
@@ -28,19 +28,19 @@ ibanda_eco,synth_cells,12566
 ibanda_eco,timed_endpoints,27770
 ibanda_eco,wire_length_um,306008
 ibanda_final,bench_throughput_mbps,2540
-ibanda_final,cell_area_um2,3280.89
+ibanda_final,cell_area_um2,3281.3
 ibanda_final,core_area_um2,267462
 ibanda_final,die_area_um2,267462
-ibanda_final,excepted_endpoints,766
-ibanda_final,exceptions,10
-ibanda_final,hold_slack_ns,0.009761
-ibanda_final,max_delays_ns,53.7035
+ibanda_final,excepted_endpoints,786
+ibanda_final,exceptions,13
+ibanda_final,hold_slack_ns,0.010601
+ibanda_final,max_delays_ns,54.3035
 ibanda_final,period_ns,0.7407
 ibanda_final,power_mw,479.709
-ibanda_final,setup_slack_ns,0.013026
-ibanda_final,synth_cells,12579
-ibanda_final,timed_endpoints,27907
-ibanda_final,wire_length_um,299018
+ibanda_final,setup_slack_ns,0.009002
+ibanda_final,synth_cells,12681
+ibanda_final,timed_endpoints,27926
+ibanda_final,wire_length_um,301592
 ibanda_final_eco,bench_throughput_mbps,2540
 ibanda_final_eco,cell_area_um2,3286.87
 ibanda_final_eco,core_area_um2,267462
