@@ -1568,3 +1568,21 @@ and caught 27 and 99, and its release runs (``--release``, in the clean clone)
 did not count them. Both kinds ran one level at a time through ``make
 signoff``, each whole sign-off run alone on the machine and after every layout
 had been built, with the mutants inside each run.
+
+Release 1.4
+-----------
+
+Release 1.4 adds ``reset_on_offer``, ``egress_reset_tree``,
+``core_reset_skew`` and ``shift_mode`` (section *Test plan*). Each fails on
+the RTL before the reset and shift mends, in both revisions, and passes after
+them (``make mend-bench-before``, ``make final-mend-bench-before``, ``make
+mend-bench``, ``make final-mend-bench``). The figures and the runs' limits are
+in the run record *Resets and the shift mode*.
+
+The release runs of ``make signoff`` at aff6b50 drew the same mutants as
+release 1.3's and caught the same numbers: 27 of 30 and 17 of 20 (decoder),
+30 of 30 and 17 of 20 (conditioner), 26 of 30 and 17 of 20 (top), 28 of 30
+and 18 of 20 (final decoder) and 27 of 30 and 17 of 20 (final top). The
+survivors are those of section *Mutants on the patched tops*, and 97, 99 and
+107 at the conditioner. The top bench's branch coverage rose from 98.8% to
+99.1% with the new runs.

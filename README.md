@@ -11,78 +11,71 @@ and the top `ibanda`, with 74 SRAM macros.
 
 ![The block: the conditioner at the west, 764 rows tall, four decoders 784 rows tall, the top's logic and reorder SRAMs at the east](runs/ibanda_block.png)
 
-**Release 1.3 is signed off in part.** In a clone of commit 06e4451, whose
-inputs the release keeps, the release runs (`--release`) of `llr_cond`,
-`ldpc_dec`, `ldpc_dec_final` and both ECOs (`ibanda_eco`, `ibanda_final_eco`)
-gave SIGNOFF PASS, and the ECOs' routing, flat timing, reset and scan checks
-and patched benches passed. `make signoff` was not run to its end as one
-command: the release runs of the unpatched tops `ibanda` and `ibanda_final`,
-which the ECOs replace and whose layouts are release 1.2's byte for byte, were
-not repeated in release 1.3 (run record *Release 1.3*).
+**Release 1.4 is signed off.** `make signoff` ran to its end as one command in the
+working tree at commit aff6b50, from 08:04 to 10:19 UTC on 25 December 2026:
+the release runs (`--release`) of all five configurations (`llr_cond`,
+`ldpc_dec`, `ibanda`, `ldpc_dec_final`, `ibanda_final`) gave SIGNOFF PASS,
+and flat timing and the project's own checks passed in both revisions (run
+record *Release 1.4*). A clone at aff6b50 with an empty build folder built
+every layout of both revisions byte for byte the same. Later commits change
+records and documents only.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 fixes a fault at the egress as an ECO on release 1.2's routed top
-of each revision, so that the chip's floorplan keeps the released block. A
-core reset falling near an `egress_clk` edge could leave a mixed beat on
-offer, because the egress side took the asynchronously asserted reset straight
-into the choice of what its output register loads, and the core side cleared
-the FIFO words at its own edge (plan, section *Egress reset ECO*; interface
-note, section *Egress through a reset of one domain*).
+Release 1.4 mends four faults at the resets and in the shift mode in both
+revisions and lays both out again (review rows R14-1 to R14-4, run record
+*Resets and the shift mode*). Release 1.3's egress reset change, which went in
+as an ECO on release 1.2's routed tops, is now part of the RTL too (plan,
+section *Egress side through the resets*).
 
-* The core reset reaches the egress side through two more flops, the FIFO
-  words lose their reset, and the completed-packet count steps from a second
-  flop behind the one that decides a last beat's acceptance (review row
-  R13-1, a fault of the same kind on the egress reset). The change is
-  `eco/egress_reset.patch` against the base sources and
-  `eco/egress_reset_final.patch` against the final revision's, after
-  `eco/final.patch`. The released RTL, scripts and benches stay as they were,
-  so `make` still builds release 1.2's layouts byte for byte.
-* The patched top bench's `reset_phases` steps 1,028 core and egress resets
-  across the egress period in mid-traffic and checks every offered beat. It
-  fails on release 1.2's RTL (268 misses, 11 mixed beats, `make
-  eco-bench-released`) and passes on both patched revisions, whose other
-  twelve top runs pass too (`make eco-bench`).
-* The ECO stage (`make eco-flow`, `flow/eco_functional.tcl`) synthesizes the
-  patched top, derives the changed cones from the two netlists
-  (`scripts/eco_cones.py`), copies them into the released database, sweeps
-  the dead gates, places the new cells with every released cell locked, and
-  routes, repairs and fills incrementally. The databases that carry the ECO
-  are `build/eco/base/pnr` and `build/eco/final/pnr` (`final.odb`, `final.def`,
-  `final.v`, `final.gds`). The partitions are release 1.2's, GDS included.
-* `signoff/ibanda_eco.toml` and `signoff/ibanda_final_eco.toml` sign off each
-  ECO against its released top (`[frozen]`: outline, ports, pins, pin order,
-  placement, clock tree), with equivalence proved against the patched RTL.
-* The top bench now flags a core reset shorter than 8 `core_clk` edges and an
-  egress reset shorter than 2 `egress_clk` edges (review row R13-6).
-* The hand-off's parasitics and timing reports now come from OpenROAD as
-  sign-off's do, and equal sign-off's slack to 0.01 ps. The router's extraction
-  had read about 5% more wire capacitance, and its timer an output budget from
-  the early clock arrival (run record *Hand-off views*, section *Sign-off's
-  extraction and timer*). Sign-off's figures are the ones that hold.
-* The partition benches got directed checks for decoder mutant 27 and
-  conditioner mutant 99. Both were already caught by the partition benches;
-  they survive release runs because a release counts only the top bench
-  (verification note, section *Release 1.3*).
+* A beat on offer when `core_rst_n` fell was taken at the first edge of the
+  reset and lost, because the conditioner's ready registers reset
+  synchronously. `in0_tready` and `in1_tready` are now gated with the raw
+  `core_rst_n` at the top, within 300 ps from pin to pin.
+* An egress reset could count a last beat that the receiver had not taken,
+  because the block decided from its synchronizer, which the reset reaches up
+  to four core periods after the pin. The decision now takes `egress_rst_n` at
+  the pin through `u_egress_reset_sample`, timed as an egress input, so a
+  change counts either way only in the 350 ps before an edge.
+* After a core reset, a skew within the reset bound between the core reset's
+  arrivals at the core and egress synchronizers could let the read side load
+  a stale FIFO word. The write pointer now moves only at the fourth `core_clk`
+  edge after the synchronizer releases, at least 13 core periods after the
+  fall, when the read side has stopped at any skew that the bound allows.
+* The design's assertions are disabled while `scan_en` is 1, when every clock
+  gate is open.
+* The top bench has a run for each: `reset_on_offer`, `egress_reset_tree` and
+  `core_reset_skew` (with the reset trees' delays modelled, simulator only)
+  and `shift_mode`. Each fails on the RTL before the mends (`make
+  mend-bench-before`, `make final-mend-bench-before`) and passes after it
+  (`make mend-bench`, `make final-mend-bench`). Sign-off's `core_reset` and
+  `egress_reset` runs hold `reset_on_offer` and `shift_mode`, since sign-off
+  takes at most 12 runs.
+* The partitions came out of the flow as release 1.2's, byte for byte. Both
+  tops were laid out again within release 1.0's outline, pins and pin order.
+* The ECO's make include, scripts, patches and sign-off configurations
+  (`eco/reset_eco.mk`, `eco/egress_reset.patch`, `eco/egress_reset_final.patch`,
+  `flow/eco_functional.tcl`, `flow/scan_eco.tcl`, `scripts/eco_cones.py`,
+  `scripts/eco_frozen.py`, `signoff/ibanda_eco.toml`,
+  `signoff/ibanda_final_eco.toml`) stay in the tree but are outside the build
+  and CI. They run at commit 1c5d320, with `make eco-flow` there.
 
-| ECO figure | base | final | run |
+| top figure | base | final | run |
 |---|---|---|---|
-| setup at SS, sign-off (release 1.2) | +11.1 ps (+9.9) | +12.7 ps (+13.0) | record runs |
-| hold at FF, sign-off (release 1.2) | +8.6 ps (+8.2) | +11.0 ps (+9.8) | record runs; release runs in the clone equal them |
-| flat timing, func: setup at SS, hold at FF | +5.99 / +10.07 ps | +5.99 / +10.27 ps | `make eco-checks` |
-| released cells moved | 0 | 0 | sign-off `frozen` |
-| released cells swept | 282 | 280 | sign-off `frozen` |
-| cells added (patch, repair) | 407 | 426 | sign-off `frozen` |
-| nets routed again | 1,084 | 1,139 | sign-off `frozen` |
-| clock tree | 4 sinks added | 3 sinks added | sign-off `frozen` |
+| setup at SS / hold at FF, sign-off (release 1.3's ECO) | +31.5 / +6.4 ps (+11.1 / +8.6) | +9.0 / +10.6 ps (+12.7 / +11.0) | release runs |
+| flat timing, func: setup at SS / hold at FF | +5.99 / +10.07 ps | +5.78 / +10.27 ps | `make flat-timing` |
+| synthesized and placed cells | 12,458 and 18,132 | 12,681 and 19,626 | sign-off `size` |
+| timing exceptions | 13 | 13 | sign-off `exceptions` |
+| outline, ports, pins, pin order of release 1.0 | 0 changes | 0 changes | sign-off `frozen` |
 | throughput on the workload | 2,542 Mbit/s | 2,540 Mbit/s | sign-off `bench` |
 | power on the workload (estimate) | 470.7 mW | 479.7 mW | sign-off `power` |
 | static IR drop (estimate) | 0.71% | 0.73% | sign-off `ir` |
-| scan | 63 chains of at most 1,266 flops, 8 off them (the reset synchronizers) | 63 chains of at most 1,335 flops, 8 off them | `make eco-checks` |
+| scan | 63 chains of at most 1,266 flops, 8 off them | 63 of at most 1,335, 8 off them | `make sim-checks` |
 
-Releases 1.2 (0dab919), 1.1 (ea70d9c) and 1.0 (ecb890b) each rebuild from a
-clone at their commit with `make signoff`. Their records are the run records
-*Release 1.2*, *Release 1.1* and *Release 1.0*.
+Releases 1.3 (1c5d320, its ECO as above), 1.2 (0dab919), 1.1 (ea70d9c) and
+1.0 (ecb890b) each rebuild from a clone at their commit with `make signoff`.
+Their records are the run records *Release 1.3*, *Release 1.2*, *Release 1.1*
+and *Release 1.0*.
 
 ## RTL freeze
 
@@ -99,40 +92,43 @@ its reason in the commit:
   stage, rotate whole groups of four LLRs and drop the chain register's reset,
   because no floorplan of the conditioner reached its utilization band
   (run record *Conditioner floorplan*, section *Shorter outlines*).
+* 76e65fc (release 1.4) takes release 1.3's egress reset ECO into the RTL
+  and the top bench, so that both revisions are laid out again with it.
+* 061321c and 8799f82 (release 1.4) mend the four faults at the resets and in
+  the shift mode (section *Release 1.4*). The final revision takes the same
+  changes through `eco/final.patch`.
 
 ## Targets and results
 
-Release 1.3 keeps release 1.2's partitions and replaces its top by the ECO.
-Figures of the partitions and of the block as a whole come from release 1.2's
-release runs of commit 0dab919 in a clean clone (run record *Release 1.2*),
-which release 1.3 leaves true, and the top's own figures from release 1.3's
-ECO runs (run record *Release 1.3*). Timing of paths through the SRAMs, power
-and IR drop rest on the SRAMs' typical-only views, so those figures are
-estimates.
+Figures come from release 1.4's `make signoff` at commit aff6b50 (run record
+*Release 1.4*): its release runs, flat timing and own checks. Timing of paths
+through the SRAMs, power and IR drop rest on the SRAMs' typical-only views, so
+those figures are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 740.7 ps met | +18.1 ps `ldpc_dec`, +14.4 ps `llr_cond`, +11.1 ps top (ECO); +5.99 ps flat (ECO) | release runs; ECO record run; `make eco-checks` |
-| hold at FF | met | +9.5, +4.5 and +8.6 ps (ECO); +10.07 ps flat (ECO) | release runs; ECO record run; `make eco-checks` |
-| flat timing, shift mode | met | +5,329.79 ps setup at SS, +10.07 ps hold at FF | `make flat-timing` |
-| ingress, flat setup at SS | +20 ps (aim), hold met at FF | **+14.24 ps (`in1_tdata[22]`), aim missed**; hold +16.92 ps | `make flat-timing` |
-| ingress registers against the block's mean clock arrival | (plan, *Target latencies*: within 15 ps) | **-16.3 ps at SS (-22.0 to -13.1), over**; -6.3 ps at FF (-11.5 to -3.0) | `make flat-timing` |
+| core clock, setup at SS | 740.7 ps met | +18.1 ps `ldpc_dec`, +14.4 ps `llr_cond`, +31.5 ps top; +5.99 ps flat | release runs; `make flat-timing` |
+| hold at FF | met | +9.5, +4.5 and +6.4 ps; +10.07 ps flat | release runs; `make flat-timing` |
+| flat timing, shift mode | met | +17.77 ps setup at SS (`egress_rst_n` into `u_egress_reset_sample`, 350 ps window at 10 ns), +10.07 ps hold at FF | `make flat-timing` |
+| ingress, flat setup at SS | +20 ps (aim), hold met at FF | **+9.45 ps (`in1_tdata[22]`), aim missed**; hold +23.14 ps | `make flat-timing` |
+| ingress registers against the block's mean clock arrival | (plan, *Target latencies*: within 15 ps) | -11.8 ps at SS (**-17.4** to -8.5, over at the worst register); -7.9 ps at FF (-13.0 to -4.6) | `make flat-timing` |
+| reset paths | plan, *Egress side through the resets* | met in sign-off's `slack`; in the flow's extraction at SS, `core_rst_n` to `in1_tready` 212.0 ps (300 ps), `egress_rst_n` to `u_egress_reset_sample` +17.8 ps | release run; run record *Resets and the shift mode* |
 | throughput of coded bits, ten iterations | at least 2,228 Mbit/s | 2,542 Mbit/s on the workload; 2,542 (short), 3,066 (medium), 3,365 (long) Mbit/s in the three workload runs | `test=workload` in sign-off; `make -f tb/throughput.mk throughput` |
-| SLVT share | at most 25% a level | 12.3%, 24.0%, 2.3% (routed) | `make check-final` |
+| SLVT share | at most 25% a level | 12.3%, 24.0%, 2.1% (routed) | `make check-final` |
 | decoder utilization | 50 to 54% at the base | 52.4% (11,308 of 21,570 um2 of rows, 205.956 x 211.68 um) | `make check-utilization-band`; sign-off goal |
 | conditioner utilization | 60 to 64% | 62.3% (6,688 of 10,734 um2 of rows, 194.832 x 206.28 um, 764 rows) | `make check-utilization-band`; sign-off goal |
 | die area goals | 45,500, 43,300 and 268,000 um2 | 43,597 (205.956 x 211.68 um), 40,190 (194.832 x 206.28 um) and 267,462 um2 (1,146.528 x 233.28 um, 4.91:1) | sign-off goals |
 | block outline, pins and pin order of release 1.0 | unchanged | 0 changes in each | sign-off `frozen` of the top, against `make release-reference` |
 | channels between partitions | at most 12 um | 10.04 to 10.37 um | `make check-channels` |
-| clock gating throughout | every enabled bank gated | no ungated bank of four bits or more; 88.8%, 74.2% and 95.6% of flops gated | `make check-clock-gating` |
+| clock gating throughout | every enabled bank gated | no ungated bank of four bits or more; 88.8%, 74.2% and 95.5% of flops gated | `make check-clock-gating` |
 | routing | no violation | 0 at every level, no overflow; sign-off DRC clean | flow; release runs |
 | static IR drop | 1.5% a partition, 1.0% top | 0.42%, 0.55%, 0.71% (estimates) | release runs |
 | power on the workload | (reported) | 93.8 mW a decoder, 79.9 mW the conditioner, 470.7 mW the block (estimates) | release runs |
-| coverage | 90% of lines and branches | 100.0% and 98.7% (decoder), 100.0% and 99.6% (conditioner), 99.9% and 98.8% (top) | release runs |
+| coverage | 90% of lines and branches | 100.0% and 99.0% (decoder), 100.0% and 99.6% (conditioner), 99.9% and 99.1% (top) | release runs |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 and 17 (decoder), 30 and 17 (conditioner), 26 and 17 (top) | release runs |
 | equivalence of each netlist with its RTL | proved | all three levels | sign-off `equiv` |
 | scan chains | at most 1,500 flops, one clock | 12 chains of at most 1,266 flops (decoder), 10 of at most 837 (conditioner), 63 of at most 1,266 over the block | `make sim-checks` |
-| cells | about 290,000 | 58,053, 27,726 and 12,710 synthesized (271,896 over all levels, sign-off's count); 363,904 placed (4 x 76,003 + 40,878 + 19,014) | sign-off `size` |
+| cells | about 290,000 | 58,053, 27,726 and 12,458 synthesized (271,645 over all levels, sign-off's count); 363,022 placed (4 x 76,003 + 40,878 + 18,132) | sign-off `size` |
 | code tables | as the specification | 490 entries compared with two transcriptions; one corrected | `make check-codes` |
 
 ## Final revision
@@ -151,19 +147,19 @@ and pins.
 | block outline, pins and pin order of the base | 0 changes in each | sign-off `frozen` of the top |
 | decoder outline, ports, pins and pin order of the base | 0 changes in each | sign-off `frozen` of the decoder |
 | decoder setup / hold at SS / FF | +7.3 / +9.8 ps | release run |
-| top setup / hold at SS / FF | +13.0 / +9.8 ps | release run |
-| flat timing, func and shift | +5.99 and +5,503.40 ps setup at SS, +10.27 ps hold at FF | `make -C build/final/src flat-timing` |
-| flat ingress setup at SS / hold at FF | **+16.51 ps (`in1_tdata[14]`), under the +20 ps aim** / +18.60 ps | the same |
+| top setup / hold at SS / FF | +9.0 / +10.6 ps | release run |
+| flat timing, func and shift | +5.78 and +5.77 ps setup at SS, +10.27 ps hold at FF | `make -C build/final/src flat-timing` |
+| flat ingress setup at SS / hold at FF | **+10.70 ps (`in1_tdata[16]`), under the +20 ps aim** / +19.15 ps | the same |
 | decoder utilization, 54 to 58% | 55.8% (12,035 of 21,570 um2 of rows, 205.956 x 211.68 um) | `check-final` and `check-utilization-band` in the patched copy; sign-off goal |
 | chains | 12 chains of at most 1,335 flops in the decoder, 63 of at most 1,335 over the block, no new scan port | `make -C build/final/src sim-checks` |
 | throughput with the statistics packets | 2,540 Mbit/s (at least 2,228) | `test=workload` in sign-off |
 | power on the workload (estimates) | 96.0 mW a decoder, 479.7 mW the block | release runs |
 | static IR drop (estimates) | 0.54% decoder (1.5% allowed), 0.73% top (1.0%) | release runs |
 | mutants caught | 28 and 18 (decoder), 27 and 17 (top) | release runs |
-| coverage, lines and branches | 100.0% and 98.6% (decoder), 99.9% and 98.7% (top) | release runs |
+| coverage, lines and branches | 100.0% and 98.9% (decoder), 99.9% and 99.0% (top) | release runs |
 
-Figures of the final revision come from the same clean-clone `make signoff`
-(run record *Release 1.2*).
+Figures of the final revision come from the same `make signoff` (run record
+*Release 1.4*).
 
 ![The final revision: the conditioner 764 rows and the decoders 784 rows tall, with the top's band above them](runs/final_ibanda_block.png)
 
@@ -172,34 +168,31 @@ Figures of the final revision come from the same clean-clone `make signoff`
 `tb/pending` is empty: every own check passes in both revisions. What stays
 open or weak:
 
-* The ingress misses its aim of +20 ps of flat setup at SS (+14.24 ps in the
-  base, +16.51 ps in the final revision), and in the base the ingress
-  registers sit 16.3 ps before the block's mean clock arrival at SS against
-  the plan's 15 ps. Measured bit by bit on these layouts, the input delay at
-  `u_cond`'s pins runs from -34.1 to 410.1 ps against the budget of -31 to
-  410 ps, so the budget's spare is used up; the hold cells that its minimum
-  asks for leave the conditioner's own ingress setup at +5.6 ps. The top's
-  tree also clocks `u_cond` 8.9 ps earlier than the insertion delays ask in
-  the base (run record *Flat timing of the block*, section *The 764-row
-  conditioner*). One change was made: the ingress port buffers, which took
-  the first flat run on the 764-row conditioner from -7.02 ps to +33.18 ps;
-  with the decoder's new grid the top was laid out again and gave +14.24 ps.
-  The budget, margins and tree were left as they are, because a tighter
-  budget only turns more of the window into hold cells inside `u_cond`.
+* The ingress misses its aim of +20 ps of flat setup at SS (+9.45 ps in the
+  base, +10.70 ps in the final revision, on release 1.4's tops), and the base's
+  worst ingress register sits 17.4 ps before the block's mean clock arrival at
+  SS against the plan's 15 ps (the mean is 11.8 ps). The conditioner's
+  ingress budget and its layout are release 1.2's, whose bit-by-bit
+  measurement used the budget up (run record *Flat timing of the block*,
+  section *The 764-row conditioner*). The budget, margins and tree were left
+  as they are, because a tighter budget only turns more of the window into
+  hold cells inside `u_cond`. The new tops' ingress figures were not measured
+  bit by bit again.
 * Decoder mutant 27 and conditioner mutant 99 survive release runs, which
   count the top bench alone, while the partition benches catch both. The top
   bench has no test for them yet. Conditioner mutant 97 (`cw_out_last` on a
   response beat) cannot be seen at the block's ports: `cw_last` after
   `u_dec3` has no reader (verification note, section *Release 1.3*).
-* Review row R13-2: the block decides whether a last beat was accepted at
-  an internal flop, a reset-tree delay after the `egress_rst_n` pin, so the
-  window in which such a beat counts either way is offset from the pin by an
-  amount that no constraint bounds. The interface note says so, and that a
-  receiver must not take a beat while `egress_rst_n` is 0. It is not
-  simulated, because the benches run without delays.
-* The ECO's repair pads about 200 hold endpoints a revision, mostly the FIFO
-  words' inputs, which now come from the packetizer's register through one
-  inverter (run record *Egress reset ECO*).
+* The runs with modelled reset trees (`egress_reset_tree`,
+  `core_reset_skew`) run in zero-delay RTL. Inside the 350 ps window before an
+  edge the interface lets a last beat count either way, so those runs do not
+  show what timed silicon does there, and the tree model delays both edges
+  alike and makes no glitch (run record *Resets and the shift mode*, section
+  *What the runs do not show*).
+* The raw resets use most of their bound of four core periods on the routed
+  tops (2,758.6 ps from `egress_rst_n` to `u_egress_reset` in the flow's
+  extraction), since nothing else asks for a shorter tree.
+* The hand-off views were not built again for release 1.4's layouts.
 * The hand-off's LEF and Liberty views, its flat timing and its drop analysis
   are still the router's. Laypnr reads an output budget from the early clock
   arrival, under which one `llr_cond` output reads -5.5 ps and a few final
@@ -215,7 +208,7 @@ open or weak:
 * The conditioner's transfer takes 743 cycles for a long codeword against the
   planned 540. It limits no code's throughput (run record *Throughput on every
   code*).
-* Resets shorter than 8 `core_clk` or 2 `egress_clk` edges are out of the
+* Resets shorter than the interface note's minimum are out of the
   specification. The top bench flags them, and no run applies one.
 * Two whole sign-off runs side by side were stopped by the kernel for want
   of memory (47 GB). `make signoff` runs one level at a time.
@@ -230,7 +223,7 @@ Everything is rebuilt from the committed files by `make`, into `build/`:
 | command | what it does |
 |---|---|
 | `make ci` | the CI run: benches with coverage through sign-off, own tests, every level from synthesis through detailed routing and GDS, flat timing, the early sign-off checks, the layout, clock-gating and scan checks, mutants and equivalence |
-| `make signoff` | every level of both revisions and both ECOs to GDS, release 1.0's floorplan (`make release-reference`), a whole sign-off run of each of the seven configurations, and flat timing and the project's own checks in both revisions and both ECOs; it fails when any part fails |
+| `make signoff` | every level of both revisions to GDS, release 1.0's floorplan (`make release-reference`), a whole release run of each of the five configurations, and flat timing and the project's own checks in both revisions; it fails when any part fails |
 | `make final-LEVEL` | one base level through routing (`ldpc_dec`, `llr_cond`, then `ibanda`) |
 | `make signoff-LEVEL` | a whole sign-off run of one base level |
 | `make final-flow` | the final revision's levels through routing, GDS and views, in `build/final/src` |
@@ -249,22 +242,18 @@ Everything is rebuilt from the committed files by `make`, into `build/`:
 | `make chain-fields-test` | `cw_out_last` only on LLR sub-blocks, over the conditioner bench's `config` and `random` runs |
 | `make FLOORPLAN_llr_cond=NAME final-llr_cond` | one of the conditioner's outlines of `flow/llr_cond/floorplans.tcl` (use its own `BUILD=` folder) |
 | `make congestion-map-LEVEL` | the cells before global routing and the router's overflowing gcells, as a picture in the level's build folder |
-| `make eco-flow` | the egress reset ECO of both revisions on their released tops, in `build/eco/base` and `build/eco/final`, with pictures of the top's region |
-| `make eco-bench` | the patched top bench of both revisions, `reset_phases` included |
-| `make eco-bench-released` | `reset_phases` on release 1.2's RTL, which must fail |
-| `make eco-checks` | flat timing, reset simulation and scan flush on both ECO layouts |
-| `make signoff-eco`, `make signoff-final-eco` | a whole sign-off run of each ECO |
-| `make eco-handoff` | the hand-off views of both ECO revisions into `build/handoff/eco` and `build/handoff/final_eco` |
+| `make mend-bench`, `make final-mend-bench` | the top bench's reset and shift runs (`reset_on_offer`, `egress_reset_tree`, `core_reset_skew`, `shift_mode`, `reset_phases`) in each revision, which must pass |
+| `make mend-bench-before`, `make final-mend-bench-before` | the four new runs on each revision's RTL before the mends, which must each fail |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. It fails
 on a router violation or negative slack at any level, and on any failed step,
 unless `tb/pending` lists that step. A step that runs but is missing from the
 report's list fails too. The run needs about 30 GB free for `build/` and
 stops before its first step with less (`CI_DISK_GB`): a clean run of release
-1.2 took at most 14.4 GB of disk and 28.6 GB of memory. Release 1.3 adds the
-ECO stage and the patched benches (`eco-flow`, `check-route-eco`, `eco-bench`),
-which ran outside CI in a clone of the release commit; CI with them has not
-been run here. On a full disk the steps that happened
+1.2 took at most 14.4 GB of disk and 28.6 GB of memory. Release 1.4's reset
+lane (`mend-bench`, `mend-bench-before`, `final-mend-bench`,
+`final-mend-bench-before`) ran here outside CI; CI with it has not been run
+here. On a full disk the steps that happened
 to write failed with unrelated messages. The project needs the sign-off
 command `signoff`, which judges every level from `signoff/NAME.toml`; only its
 `SIGNOFF PASS` counts as signed off. A rebuild of one commit gives the same
