@@ -1583,6 +1583,7 @@ The release runs of ``make signoff`` at aff6b50 drew the same mutants as
 release 1.3's and caught the same numbers: 27 of 30 and 17 of 20 (decoder),
 30 of 30 and 17 of 20 (conditioner), 26 of 30 and 17 of 20 (top), 28 of 30
 and 18 of 20 (final decoder) and 27 of 30 and 17 of 20 (final top). The
-survivors are those of section *Mutants on the patched tops*, and 97, 99 and
-107 at the conditioner. The top bench's branch coverage rose from 98.8% to
+tops' survivors are those of section *Mutants on the patched tops*. The
+partitions' are 1, 9, 27, 107, 108 and 111 (decoder), 97, 99 and 107
+(conditioner), and 1, 10, 106 and 112 (final decoder). The top bench's branch coverage rose from 98.8% to
 99.1% with the new runs.
