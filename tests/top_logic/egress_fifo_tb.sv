@@ -23,7 +23,9 @@ module egress_fifo_tb;
   logic         core_reset_egress_n;
   logic         core_settled;
   logic         core_fifo_ready;
+  logic         core_fifo_clear;
   logic         egress_fifo_ready;
+  logic         egress_rst_pin_n;
   logic         write;
   logic [130:0] write_data;
   logic [4:0]   used;
@@ -46,15 +48,17 @@ module egress_fifo_tb;
     .core_reset_n        (core_reset_n),
     .egress_reset_n      (egress_reset_n),
     .core_reset_egress_n (core_reset_egress_n),
+    .egress_rst_pin_n    (egress_rst_pin_n),
     .core_settled        (core_settled),
     .core_fifo_ready     (core_fifo_ready),
+    .core_fifo_clear     (core_fifo_clear),
     .egress_fifo_ready   (egress_fifo_ready)
   );
 
   top_egress_fifo u_fifo (
     .core_clk          (core_clk),
-    .core_reset_n      (core_reset_n),
     .core_fifo_ready   (core_fifo_ready),
+    .core_fifo_clear   (core_fifo_clear),
     .scan_en           (1'b0),
     .write             (write),
     .write_data        (write_data),
@@ -70,6 +74,7 @@ module egress_fifo_tb;
     .clk                 (egress_clk),
     .scan_en             (1'b0),
     .egress_reset_n      (egress_reset_n),
+    .egress_rst_pin_n    (egress_rst_pin_n),
     .core_reset_egress_n (core_reset_egress_n),
     .fifo_available      (available),
     .fifo_data           (read_data),
