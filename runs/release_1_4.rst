@@ -93,7 +93,13 @@ The worst flat setup path of the final revision, and of both revisions in the
 shift mode, is ``egress_rst_n`` into ``u_egress_reset_sample``, whose 350 ps
 window the constraints take from the egress period in both modes.
 
-Not run in release 1.4: the hand-off views of the new layouts, CI with the
-new reset lane, and ``make signoff`` in a clean clone (the clone above built
-the layouts only).
+CI (``.ci/run`` with an empty HOME) ran in a clean clone at ee62825 in
+2,497 s with at most 28.4 GB of memory in use. 45 steps passed, the new reset
+lane among them, and ``top-logic-test`` failed: the egress FIFO's unit bench
+still tied the port ``core_reset_n`` that the FIFO words lost in 76e65fc.
+d793593 connects it to the new ports, and ``make top-logic-test`` then passed
+in the clone. CI was not run again as a whole.
+
+Not run in release 1.4: the hand-off views of the new layouts and ``make
+signoff`` in a clean clone (the clone above built the layouts only).
 

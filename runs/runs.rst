@@ -1051,6 +1051,16 @@ name the commit that followed them.
      - -
      - 0
      - -
+   * - release 1.4, CI in a clean clone, 41 min 37 s, 28.4 GB of memory at most
+     - ee62825
+     - all levels, both revisions
+     - 45 steps passed, ``top-logic-test`` failed (mended in d793593)
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

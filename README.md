@@ -250,10 +250,13 @@ on a router violation or negative slack at any level, and on any failed step,
 unless `tb/pending` lists that step. A step that runs but is missing from the
 report's list fails too. The run needs about 30 GB free for `build/` and
 stops before its first step with less (`CI_DISK_GB`): a clean run of release
-1.2 took at most 14.4 GB of disk and 28.6 GB of memory. Release 1.4's reset
-lane (`mend-bench`, `mend-bench-before`, `final-mend-bench`,
-`final-mend-bench-before`) ran here outside CI; CI with it has not been run
-here. On a full disk the steps that happened
+1.2 took at most 14.4 GB of disk and 28.6 GB of memory. CI with release 1.4's
+reset lane (`mend-bench`, `mend-bench-before`, `final-mend-bench`,
+`final-mend-bench-before`) ran in a clean clone at ee62825 with an empty
+HOME in 2,497 s, at most 28.4 GB of memory: 45 steps passed and
+`top-logic-test` failed, because its FIFO unit bench still tied a removed
+port. d793593 mends that bench, and `make top-logic-test` then passed in the
+clone; CI as a whole was not run again. On a full disk the steps that happened
 to write failed with unrelated messages. The project needs the sign-off
 command `signoff`, which judges every level from `signoff/NAME.toml`; only its
 `SIGNOFF PASS` counts as signed off. A rebuild of one commit gives the same
