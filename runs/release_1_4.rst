@@ -4,7 +4,8 @@ Release 1.4
 Release 1.4 lays both revisions out again with the four reset and shift mends
 and release 1.3's egress reset change in the RTL (run record *Resets and the
 shift mode*). Its inputs are those of commit aff6b50. Later commits change
-records and documents only.
+records, documents and the egress FIFO's unit bench, which no layout or
+sign-off run reads.
 
 Layouts
 -------

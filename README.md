@@ -18,7 +18,8 @@ the release runs (`--release`) of all five configurations (`llr_cond`,
 and flat timing and the project's own checks passed in both revisions (run
 record *Release 1.4*). A clone at aff6b50 with an empty build folder built
 every layout of both revisions byte for byte the same. Later commits change
-records and documents only.
+records, documents and the egress FIFO's unit bench (d793593), which no layout
+or sign-off run reads.
 
 ## Release 1.4
 
