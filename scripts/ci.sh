@@ -30,8 +30,9 @@ failures=()
 #            after flow-ibanda: check-route-ibanda, sim-cases,  2            1.7
 #            sim-checks, the six layout checks (2),
 #            then final-flow and final-bench                    4 (1), 2     2.5, 1.0
-#   resets   mend-bench, mend-bench-before, then after          2            0.4 (4)
-#            final-bench: final-mend-bench, final-mend-bench-before
+#   resets   mend-bench, mend-bench-before, pin-bench-before,   2            0.5 (4)
+#            then after final-bench: final-mend-bench,
+#            final-mend-bench-before, final-pin-bench-before
 #   benches  bench-ibanda, bench-ldpc_dec, bench-llr_cond       2            2.7
 #            model-test, check-codes, top-logic-test,           2            0.3
 #            check-cases, lanes, throughput
@@ -137,9 +138,11 @@ check_lane() {
 reset_lane() {
   step mend-bench make "${benches[@]}" mend-bench
   step mend-bench-before make "${benches[@]}" mend-bench-before
+  step pin-bench-before make "${benches[@]}" pin-bench-before
   after final-bench
   step final-mend-bench make "${benches[@]}" final-mend-bench
   step final-mend-bench-before make "${benches[@]}" final-mend-bench-before
+  step final-pin-bench-before make "${benches[@]}" final-pin-bench-before
 }
 
 bench_lane() {
@@ -209,7 +212,8 @@ kill "$sampler"
 # REPORT
 # A step that left no status did not run, and fails.
 steps=(synth-ldpc_dec synth-llr_cond flow-ldpc_dec flow-llr_cond synth-ibanda flow-ibanda flat-timing final-flow
-       final-bench mend-bench mend-bench-before final-mend-bench final-mend-bench-before
+       final-bench mend-bench mend-bench-before pin-bench-before final-mend-bench final-mend-bench-before
+       final-pin-bench-before
        equiv-ldpc_dec equiv-llr_cond early-ldpc_dec early-llr_cond check-clock-gating equiv-ibanda early-ibanda
        check-route-ldpc_dec check-route-llr_cond gds-repeat check-route-ibanda sim-cases sim-checks
        check-floorplan check-utilization check-utilization-band check-slvt check-channels check-final

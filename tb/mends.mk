@@ -3,8 +3,12 @@
 # the delays it is judged at. A run is its test name and then its plusargs, joined by commas.
 MENDS_BUILD ?= build/mends
 MENDS_PATCH := tests/cases/mends_undone.patch
+# PIN_RUNS hold egress resets of the interface's minimum length and one edge more behind a reset tree at the
+# constraints' bound.
+PIN_RUNS := egress_reset_tree,egress_tree_ps=2962,egress_reset_edges=2 \
+            egress_reset_tree,egress_tree_ps=2962,egress_reset_edges=3
 MEND_RUNS := reset_on_offer egress_reset_tree,egress_tree_ps=1000 egress_reset_tree,egress_tree_ps=2962 \
-             core_reset_skew,core_skew_ps=1900 core_reset_skew,core_skew_ps=2962 shift_mode
+             core_reset_skew,core_skew_ps=1900 core_reset_skew,core_skew_ps=2962 shift_mode $(PIN_RUNS)
 MEND_BENCH_RUNS := $(MEND_RUNS) reset_phases
 
 .PHONY: mend-bench mend-bench-before
@@ -66,3 +70,27 @@ final-mend-bench-before: final-src $(MENDS_FINAL_PATCH)
 	patch -d $(MENDS_BUILD)/final/before/src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(MENDS_FINAL_PATCH) \
 	  || { echo "MENDS PATCH FAIL: $(MENDS_FINAL_PATCH) does not apply to the final copy"; exit 1; }
 	@$(call mend_runs,$(MENDS_BUILD)/final/before/logs,$(MENDS_BUILD)/final/before/src,$(MEND_RUNS),fail)
+
+# EGRESS SIDE BEFORE IT FOLLOWED THE PIN
+# The same copies, with rtl/ turned back into the RTL whose egress side followed only the synchronized egress
+# reset. The PIN_RUNS must each fail there.
+PIN_PATCH := tests/cases/egress_pin_undone.patch
+PIN_FINAL_PATCH := tests/cases/egress_pin_undone_final.patch
+
+.PHONY: pin-bench-before final-pin-bench-before
+
+pin-bench-before: $(PIN_PATCH)
+	rm -rf $(MENDS_BUILD)/pin
+	mkdir -p $(MENDS_BUILD)/pin/src
+	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -p -t $(MENDS_BUILD)/pin/src
+	patch -d $(MENDS_BUILD)/pin/src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(PIN_PATCH) \
+	  || { echo "MENDS PATCH FAIL: $(PIN_PATCH) does not apply to this tree"; exit 1; }
+	@$(call mend_runs,$(MENDS_BUILD)/pin/logs,$(MENDS_BUILD)/pin/src,$(PIN_RUNS),fail)
+
+final-pin-bench-before: final-src $(PIN_FINAL_PATCH)
+	rm -rf $(MENDS_BUILD)/final/pin
+	mkdir -p $(MENDS_BUILD)/final/pin/src
+	cd $(FINAL_SRC) && find . -path ./build -prune -o -type f -print0 | xargs -0 cp --parents -p -t $(abspath $(MENDS_BUILD))/final/pin/src
+	patch -d $(MENDS_BUILD)/final/pin/src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(PIN_FINAL_PATCH) \
+	  || { echo "MENDS PATCH FAIL: $(PIN_FINAL_PATCH) does not apply to the final copy"; exit 1; }
+	@$(call mend_runs,$(MENDS_BUILD)/final/pin/logs,$(MENDS_BUILD)/final/pin/src,$(PIN_RUNS),fail)
