@@ -59,6 +59,10 @@ set_output_delay {*}$egress_outside -min 0 [get_ports {scan_out[62]}]
 # releases (top_reset_ctrl), at least 13 core periods (9,629 ps) after the fall at the pin. The read side
 # has stopped by the bound plus two egress_clk edges (under 5.6 ns), so any skew between the core reset's
 # arrivals at the core and egress synchronizers that this bound allows leaves the read side stopped first.
+# Timing takes every path from egress_rst_n from the input delay of section EGRESS RESET AT THE PIN, at
+# the egress registers' mean clock arrival, so the bound leaves its wire about 1.3 ns once the tree is
+# built. The egress side does not depend on it: it stops on the pin's sample until its synchronizer has
+# asserted, however late (top_egress_out).
 set reset_bound [expr {4 * [get_property [get_clocks core_clk] period]}]
 set egress_reset_syncs [get_cells {u_logic.u_reset.u_egress_reset.stage* u_logic.u_reset.u_egress_reset_core.stage*}]
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports core_rst_n]
