@@ -28,6 +28,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# LEVEL'S OWN STEPS
+if {[file exists $flow_dir/$level/eco.tcl]} {
+  source $flow_dir/$level/eco.tcl
+}
+
 # REPAIR
 # Sizing alone first, then buffering for what sizing can not reach. No buffer is taken out, because the
 # net that would replace it has no extracted wire yet and reads too fast. The HB delay cells are freed

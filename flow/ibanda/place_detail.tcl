@@ -48,8 +48,9 @@ puts "ingress port buffers kept: $kept"
 # pin's sampling flop needs, taken at the egress registers' mean clock arrival, so once the tree is
 # built the wire has about 1.3 ns. Repair for the design rules strings small buffers along it about every
 # 25 um, about 1.9 ns in all, and timing repair after the tree did not always take that back. The wire
-# is therefore rebuilt as a chain of strong repeaters at an even pitch along the south channel, from the
-# port's buffer to the synchronizers, and kept as it is. The sampling flop stays on the port buffer's net.
+# is therefore rebuilt as a chain of strong repeaters at an even pitch along the south channel and up to
+# the synchronizers, from the port's buffer, and kept as it is. The sampling flop stays on the port
+# buffer's net.
 set dbu [$block getDbUnitsPerMicron]
 set reset_port [$block findBTerm egress_rst_n]
 set port_loads [[$reset_port getNet] getITerms]
@@ -77,6 +78,7 @@ if {[dict size $found]} {
 set reset_net [[$reset_port_buffer findITerm Y] getNet]
 set sync_pins {}
 set sync_x 0
+set sync_y 0
 foreach iterm [$reset_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set name [[$iterm getInst] getName]
@@ -84,14 +86,22 @@ foreach iterm [$reset_net getITerms] {
       [string match {u_logic.u_reset.u_egress_reset_core.stage*} $name]} {
     lappend sync_pins $iterm
     incr sync_x [lindex [[$iterm getInst] getLocation] 0]
+    incr sync_y [lindex [[$iterm getInst] getLocation] 1]
   }
 }
 if {[llength $sync_pins] != 4} {
   error "found [llength $sync_pins] egress reset synchronizer flops on egress_rst_n, not four"
 }
+# The chain runs east along the channel and then north to the synchronizers, with its repeaters evenly
+# spaced over both legs, so that the last one stands beside them.
 set sync_x [expr {$sync_x / 4}]
+set sync_y [expr {$sync_y / 4}]
 set start_x [lindex [$reset_port_buffer getLocation] 0]
-set stages [expr {int(ceil(double($sync_x - $start_x) / ($reset_repeater_pitch * $dbu)))}]
+set channel_y [expr {round($reset_repeater_y * $dbu)}]
+set leg_east [expr {$sync_x - $start_x}]
+set leg_north [expr {$sync_y - $channel_y}]
+set route [expr {$leg_east + abs($leg_north)}]
+set stages [expr {int(ceil(double($route) / ($reset_repeater_pitch * $dbu)))}]
 set master [[ord::get_db] findMaster $reset_repeater_cell]
 set driver_net $reset_net
 for {set stage 1} {$stage <= $stages} {incr stage} {
@@ -99,8 +109,13 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
   set net [odb::dbNet_create $block egress_reset_wire_$stage]
   [$repeater findITerm A] connect $driver_net
   [$repeater findITerm Y] connect $net
-  $repeater setLocation [expr {$start_x + round(double($sync_x - $start_x) * $stage / ($stages + 1))}] \
-    [expr {round($reset_repeater_y * $dbu)}]
+  set along [expr {round(double($route) * $stage / ($stages + 1))}]
+  if {$along <= $leg_east} {
+    $repeater setLocation [expr {$start_x + $along}] $channel_y
+  } else {
+    set up [expr {$along - $leg_east}]
+    $repeater setLocation $sync_x [expr {$channel_y + ($leg_north >= 0 ? $up : -$up)}]
+  }
   $repeater setPlacementStatus PLACED
   set driver_net $net
 }

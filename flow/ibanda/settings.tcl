@@ -55,6 +55,8 @@ set slvt_cap 0.24                   ;# under the 25% limit, for repair after the
 set slvt_slack_margin 20.0
 set port_buffer BUFx4f_ASAP7_75t_L
 set ingress_port_buffer BUFx6f_ASAP7_75t_L  ;# wires of up to 70 um to u_cond's north and south pins
+set ingress_hold_target 8.0           ;# ps of hold that the ECO leaves each ingress port in the top's own timing
+set ingress_hold_buffers {BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R}  ;# slower in turn
 set reset_repeater_cell BUFx12f_ASAP7_75t_L  ;# egress_rst_n's repeaters to its synchronizers
 set reset_repeater_pitch 80.0         ;# um between them
 set reset_repeater_y 6.48             ;# in the south channel, under the partitions
@@ -63,6 +65,5 @@ set reset_repeater_y 6.48             ;# in the south channel, under the partiti
 set clock_root_cell BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30.0
-set cond_clock_delay_cell BUFx4f_ASAP7_75t_L   ;# before u_cond's clock pin, for its ingress registers
 set hold_margin 10.0                ;# left for flat timing across the levels
 set setup_margin 20.0               ;# for what extraction adds after the estimates
