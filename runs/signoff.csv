@@ -1,18 +1,18 @@
 name,figure,value
 ibanda,bench_throughput_mbps,2542
-ibanda,cell_area_um2,3199.65
+ibanda,cell_area_um2,3197.66
 ibanda,core_area_um2,267462
 ibanda,die_area_um2,267462
 ibanda,excepted_endpoints,786
 ibanda,exceptions,13
-ibanda,hold_slack_ns,0.006352
+ibanda,hold_slack_ns,0.010302
 ibanda,max_delays_ns,54.3035
 ibanda,period_ns,0.7407
-ibanda,power_mw,470.698
-ibanda,setup_slack_ns,0.031506
-ibanda,synth_cells,12458
-ibanda,timed_endpoints,27778
-ibanda,wire_length_um,302235
+ibanda,power_mw,470.697
+ibanda,setup_slack_ns,0.020477
+ibanda,synth_cells,12507
+ibanda,timed_endpoints,27786
+ibanda,wire_length_um,298518
 ibanda_eco,bench_throughput_mbps,2542
 ibanda_eco,cell_area_um2,3255.58
 ibanda_eco,core_area_um2,267462
@@ -28,19 +28,19 @@ ibanda_eco,synth_cells,12566
 ibanda_eco,timed_endpoints,27770
 ibanda_eco,wire_length_um,306008
 ibanda_final,bench_throughput_mbps,2540
-ibanda_final,cell_area_um2,3281.3
+ibanda_final,cell_area_um2,3198.37
 ibanda_final,core_area_um2,267462
 ibanda_final,die_area_um2,267462
 ibanda_final,excepted_endpoints,786
 ibanda_final,exceptions,13
-ibanda_final,hold_slack_ns,0.010601
+ibanda_final,hold_slack_ns,0.002613
 ibanda_final,max_delays_ns,54.3035
 ibanda_final,period_ns,0.7407
-ibanda_final,power_mw,479.709
-ibanda_final,setup_slack_ns,0.009002
-ibanda_final,synth_cells,12681
-ibanda_final,timed_endpoints,27926
-ibanda_final,wire_length_um,301592
+ibanda_final,power_mw,479.449
+ibanda_final,setup_slack_ns,0.019317
+ibanda_final,synth_cells,12474
+ibanda_final,timed_endpoints,27934
+ibanda_final,wire_length_um,301014
 ibanda_final_eco,bench_throughput_mbps,2540
 ibanda_final_eco,cell_area_um2,3286.87
 ibanda_final_eco,core_area_um2,267462
