@@ -353,7 +353,10 @@ fail on a fault put into a copy of the patched RTL by hand.
      - ``make flat-timing``: ingress +14.24 ps setup at SS and +16.92 ps hold
        at FF (base), so the budget holds but the aim of +20 ps is missed and
        stays open. Run record *Flat timing of the block*, section *The
-       764-row conditioner*.
+       764-row conditioner*. Release 1.5: **+7.99** / +22.74 ps (base) and
+       **+5.01** / +30.68 ps (final revision), under release 1.2's +14.24 and
+       +16.51 ps of setup, a listed miss (R15-2; plan, section *Ingress
+       budget*).
    * - C4
      - The 764-row conditioner's chain pins start at 109.44 um against the
        decoders' 112.32 um, so all 497 wires of the first hop jog by 2.88 um
@@ -456,9 +459,11 @@ Runs are those of the top bench (``make mend-bench``).
        constraint bounds.
      - medium
      - The acceptance is decided from ``egress_rst_n`` at the pin, sampled by
-       ``u_egress_reset_sample`` and timed as an egress input (R14-2).
-     - ``test=egress_reset_tree``, with the reset tree's delay modelled, and
-       the setup and hold of that path in sign-off.
+       ``u_egress_reset_sample`` and timed as an egress input (R14-2), and
+       the egress side stops on the same sample (R15-1).
+     - ``test=egress_reset_tree``, with the reset tree's delay modelled and
+       resets of 2 and 3 edges, and the setup and hold of that path in
+       sign-off.
    * - R13-3
      - The plan said every word that ``fifo_available`` shows holds a whole
        beat. A core reset inside the window of the first ``core_clk`` edge
@@ -551,3 +556,92 @@ mend-bench-before``) and passes after it (``make mend-bench``).
      - low
      - Each assertion is also disabled while ``scan_en`` is 1.
      - ``test=shift_mode``.
+
+Egress reset at the pin and the ingress
+---------------------------------------
+
+After release 1.4 a directed run found that an egress reset of the interface's
+minimum length still lost one packet and sent another twice behind a long
+reset tree, and the release 1.4 record showed a lower flat ingress setup than
+release 1.2's. Both revisions were laid out again. The egress case has runs of
+the top bench that fail on the RTL before the fix (``make pin-bench-before``,
+``make final-pin-bench-before``) and pass after it (``make mend-bench``,
+``make final-mend-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15-1
+     - With the reset tree at 2,758 ps and ``egress_rst_n`` low for two
+       egress edges, the output register treated the beat on offer at the
+       first low edge as taken, loaded the next packet and offered it after
+       the pin had risen, before ``u_egress_reset`` asserted. The receiver
+       took the later packet and not the earlier one, the completed count
+       counted one packet, and the rewind sent the later packet twice and the
+       earlier one never. This is what remained of R13-2.
+     - high
+     - The egress side stops on ``u_egress_reset_sample``, two edges after the
+       pin: ``eg_tvalid`` is gated with the sample, and from the edge at which
+       it shows the fall the handshake, the FIFO loads and the clear follow
+       it, held until ``u_egress_reset`` has asserted.
+     - ``test=egress_reset_tree`` with the tree at 2,962 ps and resets of 2
+       and 3 edges, in both revisions.
+   * - R15-2
+     - Flat ingress setup at SS fell from +14.24 ps (release 1.2) to
+       +9.45 ps in the base and from +16.51 to +10.70 ps in the final
+       revision with release 1.4's new top layouts, and no record named the
+       cause.
+     - medium
+     - Not restored: release 1.5 gives +7.99 ps (base) and +5.01 ps (final
+       revision), a listed miss. Measured bit by bit, the top's part of the
+       ingress paths (port to ``u_cond``'s pin) was 32 to 42 ps in the
+       layouts measured, port buffers halfway along their wires did not
+       shorten it, and port buffers at their pins or of BUFx12f did not raise
+       the top's own ingress slack at global route. The figure moves with the clock: the
+       arrival at ``u_cond``'s pin, which the tree builder balances within its
+       skew limit, and the late arrival of the register from which the input
+       budget counts. A buffer before ``u_cond``'s clock pin gave the base
+       +41.04 ps but left the final revision's top short of hold at
+       ``u_cond``'s pins, so it was not kept.
+     - ``make flat-timing`` in both revisions (run record *Release 1.5*;
+       plan, section *Ingress budget*).
+   * - R15-3
+     - ``egress_rst_n``'s bound to its synchronizers counts from the input
+       delay that release 1.4 gave the pin, at the egress registers' mean
+       clock arrival, so once the tree is built the wire has about 1.3 ns,
+       not the four core periods that the constraints' comment gives. Repair
+       had strung small buffers along it (about 1.9 ns), which repair after
+       the tree took back in release 1.4 but not in a trial layout of this
+       RTL (-496 ps at global route).
+     - medium
+     - The flow lays the wire as a chain of BUFx12f repeaters at most 80 um
+       apart, along the south channel and up to the synchronizers, and keeps
+       it. The constraints' comment says what the bound counts from.
+     - Sign-off's ``slack`` on the reset paths.
+   * - R15-4
+     - Hold repair after the tree padded the output side of the ready gates
+       and turned the port buffer of ``in0_tready`` into a delay cell, which
+       put 125 ps on the 300 ps path from ``core_rst_n`` (+11.77 ps left).
+     - low
+     - The gates, their output nets and the port buffers are kept from
+       placement on, so the hold cells go on the conditioner's side.
+     - Flat timing in the shift mode, whose worst setup path this was.
+   * - R15-5
+     - In the final revision's top, sign-off found two in0 bits 1.3 and
+       0.6 ps short of hold at ``u_cond``'s pins. The top's own timing counts
+       the ports' minimum input delay from its own registers' mean clock
+       arrival, which each layout gives anew, while the ingress port buffers
+       are kept out of hold repair.
+     - medium
+     - Both ECO rounds swap the port buffer of each ingress port with less
+       than 8 ps of hold on the extracted wires for a slower cell (the RVT
+       BUFx6f, then BUFx4f and BUFx3).
+     - Sign-off's ``slack`` of both tops; flat ingress hold (+22.74 and
+       +30.68 ps).
+

@@ -257,7 +257,9 @@ reset of one domain*.
   change of ``egress_rst_n`` must be timed against ``egress_clk`` like
   ``eg_tready``: one that comes in the 350 ps before an edge may count at
   either edge (interface note, section *Egress through a reset of one
-  domain*).
+  domain*). The egress side stops on that sample of the pin, two edges after
+  it falls, so a reset of the minimum length is safe at any delay of the
+  block's own reset tree.
 * A demapper must not send a beat in the 300 ps after ``core_rst_n`` falls.
   ``in0_tready`` and ``in1_tready`` follow the reset to 0 within that time,
   and a beat taken in it is lost.

@@ -36,7 +36,9 @@ held inactive. ``core_rst_n`` must stay low for at least 8 rising edges of a
 running ``core_clk``, so that the top's channel pipeline to ``u_cond`` (four
 stages, which take the reset one after another) is empty before the conditioner
 leaves its reset. ``egress_rst_n`` must stay low for at least 2 rising edges of
-a running ``egress_clk``, so that both of its synchronizers see it. A synchronizer releases its output at the second rising edge
+a running ``egress_clk``, counted as e1 and e2 are in section *Egress through a
+reset of one domain*, so that both of its synchronizers see it and so that no
+beat that the block offers before it sees the reset can be taken. A synchronizer releases its output at the second rising edge
 at which its reset input is 1, or at the third if the input rises within the
 setup and hold window of an edge, so a partition takes chain beats from the
 third rising edge of ``core_clk`` at which ``core_rst_n`` is 1. Levels leave
@@ -102,11 +104,13 @@ hold window of e1, every count is one edge later.
      - an egress reset alone
    * - loads from the FIFO
      - whole beats written before the fall, at e1 and e2 only
-     - none from the fall on
+     - at e1 and e2 at most, none from e3 on
    * - output register
      - a beat on offer at e3 stays until accepted, with ``eg_tready`` high at
        once, with ``eg_tready`` low when it rises
-     - cleared at e1, ``eg_tvalid`` 0 from e1 through the reset
+     - ``eg_tvalid`` 0 from e2 through the reset, and the register cleared
+       at e3; a beat on offer at e1 or e2 is not taken, since
+       ``egress_rst_n`` is 0 there
    * - open packet
      - one abort beat at the first edge from e3 on at which the register is
        free (empty, or its beat accepted at that edge), then waits for
@@ -130,6 +134,15 @@ change in the 350 ps before an edge, within that flop's setup and hold window,
 may count at that edge or at the next, and the last beat then counts either
 way, but once. Between the fall of ``egress_rst_n`` and e1 the port may show
 any value.
+
+The egress side follows the same sample of the pin, not the synchronized reset,
+which comes a reset tree later. It offers nothing from just after e2, and from
+e3 on it takes no beat as accepted, loads nothing and holds the output register
+clear, until the egress reset has passed through its synchronizer, however late
+that is within the constraints' bound. So every beat that the block offers while
+``egress_rst_n`` is 1 at an edge counts as taken if the receiver takes it, and
+every packet whose last beat was not taken is sent again, in order, from its
+start.
 
 No port accepts a transfer while the logic behind it is in reset. ``eg_tready``
 is ignored while the egress side is in reset.

@@ -780,6 +780,35 @@ budget: flat timing passes, and a tighter minimum would turn more of the
 window into hold cells inside ``u_cond``, whose ingress setup is already the
 limit.
 
+Each new layout of the top moves these figures, although the ingress paths do
+not change. Release 1.4's tops gave +9.45 ps (base, ``in1_tdata[22]``) and
++10.70 ps (final revision, ``in1_tdata[16]``) of setup at SS. **Release 1.5's
+give +7.99 ps (base, ``in1_tdata[16]``) and +5.01 ps (final revision,
+``in1_tdata[18]``), under release 1.2's +14.24 and +16.51 ps and release
+1.4's figures: a miss in both revisions.** Hold at FF is +22.74 ps (base) and
++30.68 ps (final revision), against release 1.4's +23.14 and +19.15 ps. The
+base's ingress registers take the clock 16.6 ps before the block's mean at SS
+(22.2 ps at the worst register), over the 15 ps above.
+
+The top's part of each path, from the port to ``u_cond``'s pin, was 32 to
+42 ps in the layouts measured. Port buffers halfway along their wires changed
+it by under 1 ps on average, and port buffers at their pins or of BUFx12f did
+not raise the top's own ingress slack at global route.
+What moves is the clock: the arrival at ``u_cond``'s clock pin against the
+decoders' pins, which the tree builder balances within its skew limit, and the
+register from whose clock arrival the input budget counts, which the
+constraints take as the register nearest the block's mean arrival (midway
+between its early and late arrival) and time from its late arrival. On
+``in1_tdata[22]``, between the base and the final revision of one trial
+layout, that reference was clocked 26.3 ps apart on the late edge at SS, while
+the ingress register moved by 2.0 ps. One buffer put before ``u_cond``'s clock
+pin after the tree gave the setup back in the base (+41.04 ps, with +11.51 ps
+of hold), but in the final
+revision the same buffer took the ingress registers 8.7 ps past the mean and
+left the top's own timing 1.2 ps short of hold at ``u_cond``'s pins after the
+hold ECO, so the tree is left as the builder makes it. (Run record *Release
+1.5*.)
+
 Power plan
 ----------
 
@@ -1033,6 +1062,22 @@ We meet that as follows.
   and a second flop behind it, when that sample shows that ``egress_rst_n``
   was 1 at the edge. Neither flop is cleared by an egress reset. The raw
   reset's synchronizer, up to four core periods after the pin, takes no part.
+* The egress side stops on the same sample. ``eg_tvalid`` is the output
+  register's valid bit gated with it, so nothing is offered from the edge
+  after the sample falls, and from the edge at which it shows the fall the
+  handshake takes no beat as accepted, nothing is loaded from the FIFO and the
+  register is held clear. The stop is held until ``u_egress_reset`` has
+  asserted, so a reset tree of any delay within its bound can not clear a
+  beat offered after the rise at the pin. The beats loaded at the first two
+  edges at which the pin is 0 are offered only at those edges, and the
+  interface's minimum reset of two edges holds the pin at 0 there, so the
+  receiver takes neither and the count agrees with it.
+* The raw ``egress_rst_n`` reaches its synchronizers at the east end, about a
+  millimetre from its pin, through a chain of BUFx12f repeaters at an even
+  pitch of at most 80 um along the south channel, which the flow lays and
+  keeps. Its bound counts from the pin's input delay at the egress registers'
+  mean clock arrival, so it leaves the wire about 1.3 ns; the small buffers
+  that repair for the design rules had laid took about 1.9 ns.
 * ``in0_tready`` and ``in1_tready`` are the conditioner's ready outputs gated
   with the raw ``core_rst_n`` at the top, so that no beat transfers after the
   fall. The path is bounded to 300 ps from pin to pin.

@@ -247,7 +247,8 @@ Resets
    * - ``u_egress_reset``
      - ``egress_rst_n``
      - ``egress_clk``
-     - the output register, the open-packet flag
+     - with ``u_egress_reset_sample``, the egress stop: the output register,
+       the open-packet flag, the FIFO loads
    * - ``u_core_reset_egress``
      - ``core_rst_n``
      - ``egress_clk``
@@ -260,8 +261,9 @@ Resets
    * - ``u_egress_reset_sample``
      - ``egress_rst_n``
      - ``egress_clk``
-     - nothing: a two-flop ``bit_sync`` whose first stage takes the pin's level
-       at each edge, for the acceptance of a last beat
+     - nothing itself: a two-flop ``bit_sync`` whose first stage takes the
+       pin's level at each edge, for the acceptance of a last beat and for the
+       egress stop
 
 A reset moves a Gray pointer or count by more than one step, so the side that
 reads it waits until its synchronizer holds the new value. Each side holds its
@@ -273,8 +275,18 @@ one cycle of the writing clock plus three of the reading clock, 4.5 ns in the
 worse direction. The release logic uses the completed count 15 cycles after a
 core reset.
 
-The egress reset takes the FIFO read port off at once, since it clears the
-output register at the next edge in any case. The core reset reaches the
+The egress side stops on ``egress_rst_n`` as ``u_egress_reset_sample`` shows
+it, two edges after the pin, and not only on ``u_egress_reset``, which the raw
+reset reaches a reset tree after the pin. ``eg_tvalid`` is the output
+register's valid bit gated with that sample, so nothing is offered from the
+edge after the sample falls. From the edge at which the sample shows the fall,
+the egress stop holds the output register, the open-packet, cut and current
+flags and ``eg_tdata`` clear, takes no beat as accepted and takes the FIFO read
+port off. A flag (``stopped``) holds the stop from the sampled fall until
+``u_egress_reset`` has asserted, so that a late synchronizer can not clear a
+beat that was offered after the rise at the pin. The beats loaded at the first
+two edges at which the pin is 0 are offered only at those edges, where the
+interface's minimum reset holds the pin at 0. The core reset reaches the
 egress side through ``u_core_reset_egress`` and two more flops, so it changes
 the output register's load only just after an ``egress_clk`` edge, and the
 FIFO words carry no reset. After a core reset the write pointer keeps its
@@ -298,8 +310,9 @@ A core reset alone:
 
 An egress reset alone:
 
-* clears the output register and the open-packet flag, so ``eg_tvalid`` falls
-  at the first ``egress_clk`` edge of the reset;
+* stops the egress side from the third ``egress_clk`` edge after the fall at
+  the pin (e3), whatever the reset tree's delay, and clears the output
+  register and the open-packet flag there;
 * empties the FIFO from both sides and leaves a rewind pending in the
   packetizer;
 * keeps the completed count, so packets accepted before the reset are still
@@ -337,7 +350,8 @@ clock gate is open and the registers load in every cycle.
    * - ``valid_held``, ``beat_stable``
      - ``top_egress_out``
      - ``eg_tvalid`` is never withdrawn and the beat never changes before it is
-       accepted, outside an egress reset
+       accepted, outside an egress reset (disabled by the egress stop, which
+       takes in the sampled pin and the synchronizer)
    * - ``fifo_overflow``, ``fifo_underflow``
      - ``top_egress_fifo``
      - no write into a full FIFO, no read of an empty one

@@ -266,8 +266,11 @@ Test plan
      - ``egress_rst_n`` reaches ``u_egress_reset`` and ``u_egress_reset_core``
        1,000 or 2,962 ps late, and falls 100 to 1,150 ps before the edge that
        would take the last beat of a result or a response, which the receiver
-       then leaves. Every packet must arrive exactly once.
-     - R14-2, R13-2
+       then leaves. It stays low for 6 egress edges, or for
+       ``+egress_reset_edges=N``: ``make mend-bench`` runs 2 and 3 edges at
+       2,962 ps as well, the interface's minimum and one edge more. Every
+       packet must arrive exactly once.
+     - R14-2, R13-2, R15-1
    * - ``core_reset_skew`` (simulator only)
      - ``u_core_reset_egress`` sees ``core_rst_n`` 1,900 or 2,962 ps after
        ``u_core_reset``, with the FIFO idle after a full wrap, at eight phases
@@ -1451,7 +1454,9 @@ held to the interface note's counts (section *Egress through a reset of one
 domain*): no FIFO beat loaded from e3 on, exactly one abort beat at the first
 free edge from e3 on, nothing new in the first egress cycle after a core
 reset, a new packet first, and ``eg_tvalid`` 0 from e1 of an egress reset for
-14 edges after it. A fall inside the window may count one edge later. The
+14 edges after it. The interface gives e2 for the latter; this run models no
+reset tree, so the synchronizer asserts at the pin, and the bench holds the
+design to e1. A fall inside the window may count one edge later. The
 monitor and the scoreboard check every beat as in every run.
 
 Zero-delay simulation cannot mix the bits of one edge, so
@@ -1587,3 +1592,16 @@ tops' survivors are those of section *Mutants on the patched tops*. The
 partitions' are 1, 9, 27, 107, 108 and 111 (decoder), 97, 99 and 107
 (conditioner), and 1, 10, 106 and 112 (final decoder). The top bench's branch coverage rose from 98.8% to
 99.1% with the new runs.
+
+Release 1.5
+-----------
+
+Release 1.5 runs ``egress_reset_tree`` with the reset tree at 2,962 ps and
+``egress_rst_n`` low for 2 and for 3 egress edges (``PIN_RUNS`` in
+``tb/mends.mk``). Both runs fail on the RTL of fd5b87c, in both revisions
+(``make pin-bench-before``: 12 and 9 misses; ``make final-pin-bench-before``:
+37 and 26), and pass on the RTL of 410f261 (``make mend-bench``, ``make
+final-mend-bench``, nine runs each). ``make mend-bench-before`` and ``make
+final-mend-bench-before`` run them too on the RTL before release 1.4's
+mends, where all eight runs of each fail as required.
+
