@@ -1061,6 +1061,76 @@ name the commit that followed them.
      -
      -
      -
+   * - release 1.5 trial: RTL of 410f261 with release 1.4's flow
+     - working tree before 5951dad
+     - ``ibanda``
+     - global route
+     - -496.1 (``egress_rst_n`` to ``u_egress_reset``)
+     - -2,785.9
+     - +10.83
+     - 0
+     - -
+     - 3,224.6
+   * - release 1.5 trial: ``egress_rst_n`` repeater chain, sample flop at its pin, ready gates kept (run record *Release 1.5*)
+     - 5951dad
+     - ``ibanda``, both revisions
+     - fill, GDS
+     - +9.06, +16.47
+     - 0
+     - +7.93, +3.84
+     - 0
+     - 0
+     - 3,203.3 and 3,182.3
+   * - release 1.5 record runs (``--record --only``) of that final top
+     - 5951dad
+     - ``ibanda_final``
+     - sign-off, part: ``slack`` failed
+     - +35.1
+     - -
+     - -1.3 (``in0_tdata[21]`` at ``u_cond``)
+     - -
+     - -
+     - 3,188.9
+   * - release 1.5 trial: one BUFx4f before ``u_cond``'s clock pin, with the ingress hold ECO
+     - working tree before f1d1445
+     - ``ibanda``, both revisions
+     - fill, GDS
+     - +23.68, +18.16
+     - 0
+     - +6.07, -1.20
+     - 0
+     - 0
+     - 3,224.5 and 3,177.8
+   * - release 1.5 layouts, flow's extraction
+     - f1d1445
+     - ``ibanda``, both revisions (partitions as release 1.2)
+     - fill, GDS
+     - +11.96, +16.00
+     - 0
+     - +10.61, +8.90
+     - 0
+     - 0
+     - 3,191.0 and 3,191.8
+   * - release 1.5 record runs (``--record --only``) of the tops
+     - f1d1445
+     - ``ibanda``, ``ibanda_final``
+     - sign-off, part
+     - +20.5, +19.3
+     - -
+     - +10.3, +2.6
+     - -
+     - -
+     - 3,197.7 and 3,198.4
+   * - release 1.5, working tree, ``make signoff`` with ``--release``, 15:26 to 17:45
+     - 3b660f8
+     - all levels, both revisions
+     - sign-off, flat timing, own checks
+     - +14.4, +18.1, +20.5, +7.3, +19.3
+     - -
+     - +4.5, +9.5, +10.3, +9.8, +2.6
+     - -
+     - 0
+     - -
 
 Records
 -------
@@ -1087,6 +1157,7 @@ Records
 * *Release 1.3*
 * *Resets and the shift mode*
 * *Release 1.4*
+* *Release 1.5*
 
 Congestion maps of the conditioner's outlines are in ``conditioner_outlines/``
 (``make congestion-map-llr_cond`` with ``FLOORPLAN_llr_cond``).

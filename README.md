@@ -11,72 +11,74 @@ and the top `ibanda`, with 74 SRAM macros.
 
 ![The block: the conditioner at the west, 764 rows tall, four decoders 784 rows tall, the top's logic and reorder SRAMs at the east](runs/ibanda_block.png)
 
-**Release 1.4 is signed off.** `make signoff` ran to its end as one command in the
-working tree at commit aff6b50, from 08:04 to 10:19 UTC on 25 December 2026:
+**Release 1.5 is signed off.** `make signoff` ran to its end as one command in the
+working tree at commit 3b660f8, from 15:26 to 17:45 UTC on 25 December 2026:
 the release runs (`--release`) of all five configurations (`llr_cond`,
 `ldpc_dec`, `ibanda`, `ldpc_dec_final`, `ibanda_final`) gave SIGNOFF PASS,
 and flat timing and the project's own checks passed in both revisions (run
-record *Release 1.4*). A clone at aff6b50 with an empty build folder built
-every layout of both revisions byte for byte the same. Later commits change
-records, documents and the egress FIFO's unit bench (d793593), which no layout
-or sign-off run reads.
+record *Release 1.5*). Later commits change records and documents only. The
+flat ingress setup of both revisions is a listed miss (section *Release 1.5*).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 mends four faults at the resets and in the shift mode in both
-revisions and lays both out again (review rows R14-1 to R14-4, run record
-*Resets and the shift mode*). Release 1.3's egress reset change, which went in
-as an ECO on release 1.2's routed tops, is now part of the RTL too (plan,
-section *Egress side through the resets*).
+Release 1.5 mends an egress reset fault in both revisions and lays both out
+again (review rows R15-1 to R15-5, run record *Release 1.5*).
 
-* A beat on offer when `core_rst_n` fell was taken at the first edge of the
-  reset and lost, because the conditioner's ready registers reset
-  synchronously. `in0_tready` and `in1_tready` are now gated with the raw
-  `core_rst_n` at the top, within 300 ps from pin to pin.
-* An egress reset could count a last beat that the receiver had not taken,
-  because the block decided from its synchronizer, which the reset reaches up
-  to four core periods after the pin. The decision now takes `egress_rst_n` at
-  the pin through `u_egress_reset_sample`, timed as an egress input, so a
-  change counts either way only in the 350 ps before an edge.
-* After a core reset, a skew within the reset bound between the core reset's
-  arrivals at the core and egress synchronizers could let the read side load
-  a stale FIFO word. The write pointer now moves only at the fourth `core_clk`
-  edge after the synchronizer releases, at least 13 core periods after the
-  fall, when the read side has stopped at any skew that the bound allows.
-* The design's assertions are disabled while `scan_en` is 1, when every clock
-  gate is open.
-* The top bench has a run for each: `reset_on_offer`, `egress_reset_tree` and
-  `core_reset_skew` (with the reset trees' delays modelled, simulator only)
-  and `shift_mode`. Each fails on the RTL before the mends (`make
-  mend-bench-before`, `make final-mend-bench-before`) and passes after it
-  (`make mend-bench`, `make final-mend-bench`). Sign-off's `core_reset` and
-  `egress_reset` runs hold `reset_on_offer` and `shift_mode`, since sign-off
-  takes at most 12 runs.
-* The partitions came out of the flow as release 1.2's, byte for byte. Both
-  tops were laid out again within release 1.0's outline, pins and pin order.
-* The ECO's make include, scripts, patches and sign-off configurations
-  (`eco/reset_eco.mk`, `eco/egress_reset.patch`, `eco/egress_reset_final.patch`,
-  `flow/eco_functional.tcl`, `flow/scan_eco.tcl`, `scripts/eco_cones.py`,
-  `scripts/eco_frozen.py`, `signoff/ibanda_eco.toml`,
-  `signoff/ibanda_final_eco.toml`) stay in the tree but are outside the build
-  and CI. They run at commit 1c5d320, with `make eco-flow` there.
+* An egress reset of the interface's minimum length (2 edges) lost a packet and
+  sent another twice when the reset tree to `u_egress_reset` was longer than
+  about 1.3 ns: the handshake, the FIFO loads and the clear of the output
+  register followed the synchronizer, a reset tree after the pin. The egress
+  side now stops on `egress_rst_n` as `u_egress_reset_sample` shows it, two
+  edges after the pin: `eg_tvalid` is gated with that sample, and from the
+  next edge nothing is taken as accepted, loaded or kept in the register,
+  until the synchronizer has asserted (interface note, section *Egress through
+  a reset of one domain*).
+* The top bench's `egress_reset_tree` runs with the tree at the constraints'
+  bound (2,962 ps) and resets of 2 and 3 edges. They fail on the RTL before
+  the mend in both revisions (`make pin-bench-before`, `make
+  final-pin-bench-before`) and pass after it (`make mend-bench`, `make
+  final-mend-bench`).
+* The top's flow lays `egress_rst_n` as a chain of BUFx12f repeaters to its
+  synchronizers (599.4 ps from the pin in the base, flow's extraction), puts
+  the pin's sampling flop beside its port buffer, keeps the hold cells of the
+  ready outputs off the 300 ps path from `core_rst_n`, and in its ECO rounds
+  swaps an ingress port buffer for a slower one where the top's own timing
+  leaves it under 8 ps of hold at `u_cond`'s pins (layout flow note, section
+  *Placement*).
+* **Flat ingress setup at SS is not restored**: +7.99 ps in the base and
+  +5.01 ps in the final revision, against release 1.2's +14.24 and +16.51 ps
+  and release 1.4's +9.45 and +10.70 ps (plan, section *Ingress budget*). The
+  ingress paths did not change: the figure moves with the clock of each new top
+  layout, and the one change that gave it back in the base (a buffer before
+  `u_cond`'s clock pin) left the final revision's top short of hold.
+* The base partitions came out of the flow as release 1.2's, byte for byte;
+  the final revision's decoder gives release 1.4's sign-off figures. Both tops
+  were laid out again within release 1.0's outline, pins and pin order.
+* Release 1.3's ECO (`eco/reset_eco.mk`, `eco/egress_reset.patch`,
+  `eco/egress_reset_final.patch`, `flow/eco_functional.tcl`,
+  `flow/scan_eco.tcl`, `scripts/eco_cones.py`, `scripts/eco_frozen.py`,
+  `signoff/ibanda_eco.toml`, `signoff/ibanda_final_eco.toml`) stays in the tree
+  outside the build and CI, and runs at commit 1c5d320 with `make eco-flow`.
+  Release 1.5 needs no ECO of its own.
 
 | top figure | base | final | run |
 |---|---|---|---|
-| setup at SS / hold at FF, sign-off (release 1.3's ECO) | +31.5 / +6.4 ps (+11.1 / +8.6) | +9.0 / +10.6 ps (+12.7 / +11.0) | release runs |
-| flat timing, func: setup at SS / hold at FF | +5.99 / +10.07 ps | +5.78 / +10.27 ps | `make flat-timing` |
-| synthesized and placed cells | 12,458 and 18,132 | 12,681 and 19,626 | sign-off `size` |
+| setup at SS / hold at FF, sign-off | +20.5 / +10.3 ps (release 1.4: +31.5 / +6.4) | +19.3 / +2.6 ps (+9.0 / +10.6) | release runs |
+| flat timing, func: setup at SS / hold at FF | +5.99 / +10.07 ps | +5.01 / +10.27 ps | `make flat-timing` |
+| flat ingress: setup at SS / hold at FF | **+7.99** / +22.74 ps (release 1.2: +14.24) | **+5.01** / +30.68 ps (+16.51) | `make flat-timing` |
+| `egress_rst_n` to `u_egress_reset`, flow's extraction | 599.4 ps | 536.2 ps | run record *Release 1.5* |
+| synthesized and placed cells | 12,507 and 18,556 | 12,474 and 18,336 | sign-off `size` |
 | timing exceptions | 13 | 13 | sign-off `exceptions` |
 | outline, ports, pins, pin order of release 1.0 | 0 changes | 0 changes | sign-off `frozen` |
 | throughput on the workload | 2,542 Mbit/s | 2,540 Mbit/s | sign-off `bench` |
-| power on the workload (estimate) | 470.7 mW | 479.7 mW | sign-off `power` |
+| power on the workload (estimate) | 470.7 mW | 479.4 mW | sign-off `power` |
 | static IR drop (estimate) | 0.71% | 0.73% | sign-off `ir` |
 | scan | 63 chains of at most 1,266 flops, 8 off them | 63 of at most 1,335, 8 off them | `make sim-checks` |
 
-Releases 1.3 (1c5d320, its ECO as above), 1.2 (0dab919), 1.1 (ea70d9c) and
-1.0 (ecb890b) each rebuild from a clone at their commit with `make signoff`.
-Their records are the run records *Release 1.3*, *Release 1.2*, *Release 1.1*
-and *Release 1.0*.
+Releases 1.4 (aff6b50), 1.3 (1c5d320, its ECO as above), 1.2 (0dab919), 1.1
+(ea70d9c) and 1.0 (ecb890b) each rebuild from a clone at their commit with
+`make signoff`. Their records are the run records *Release 1.4* to *Release
+1.0*.
 
 ## RTL freeze
 
@@ -96,26 +98,28 @@ its reason in the commit:
 * 76e65fc (release 1.4) takes release 1.3's egress reset ECO into the RTL
   and the top bench, so that both revisions are laid out again with it.
 * 061321c and 8799f82 (release 1.4) mend the four faults at the resets and in
-  the shift mode (section *Release 1.4*). The final revision takes the same
-  changes through `eco/final.patch`.
+  the shift mode (review rows R14-1 to R14-4). The final revision takes the
+  same changes through `eco/final.patch`.
+* 410f261 (release 1.5) makes the egress side stop on `egress_rst_n` at the
+  pin (section *Release 1.5*), in both revisions.
 
 ## Targets and results
 
-Figures come from release 1.4's `make signoff` at commit aff6b50 (run record
-*Release 1.4*): its release runs, flat timing and own checks. Timing of paths
+Figures come from release 1.5's `make signoff` at commit 3b660f8 (run record
+*Release 1.5*): its release runs, flat timing and own checks. Timing of paths
 through the SRAMs, power and IR drop rest on the SRAMs' typical-only views, so
 those figures are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 740.7 ps met | +18.1 ps `ldpc_dec`, +14.4 ps `llr_cond`, +31.5 ps top; +5.99 ps flat | release runs; `make flat-timing` |
-| hold at FF | met | +9.5, +4.5 and +6.4 ps; +10.07 ps flat | release runs; `make flat-timing` |
-| flat timing, shift mode | met | +17.77 ps setup at SS (`egress_rst_n` into `u_egress_reset_sample`, 350 ps window at 10 ns), +10.07 ps hold at FF | `make flat-timing` |
-| ingress, flat setup at SS | +20 ps (aim), hold met at FF | **+9.45 ps (`in1_tdata[22]`), aim missed**; hold +23.14 ps | `make flat-timing` |
-| ingress registers against the block's mean clock arrival | (plan, *Target latencies*: within 15 ps) | -11.8 ps at SS (**-17.4** to -8.5, over at the worst register); -7.9 ps at FF (-13.0 to -4.6) | `make flat-timing` |
-| reset paths | plan, *Egress side through the resets* | met in sign-off's `slack`; in the flow's extraction at SS, `core_rst_n` to `in1_tready` 212.0 ps (300 ps), `egress_rst_n` to `u_egress_reset_sample` +17.8 ps | release run; run record *Resets and the shift mode* |
+| core clock, setup at SS | 740.7 ps met | +18.1 ps `ldpc_dec`, +14.4 ps `llr_cond`, +20.5 ps top; +5.99 ps flat | release runs; `make flat-timing` |
+| hold at FF | met | +9.5, +4.5 and +10.3 ps; +10.07 ps flat | release runs; `make flat-timing` |
+| flat timing, shift mode | met | +28.45 ps setup at SS (`egress_rst_n` into `u_egress_reset_sample`, 350 ps window at 10 ns), +10.07 ps hold at FF | `make flat-timing` |
+| ingress, flat setup at SS | +20 ps (aim), hold met at FF; release 1.2's +14.24 ps | **+7.99 ps (`in1_tdata[16]`), aim and release 1.2's figure missed**; hold +22.74 ps | `make flat-timing` |
+| ingress registers against the block's mean clock arrival | (plan, *Target latencies*: within 15 ps) | **-16.6 ps at SS** (-22.2 to -13.3, over); -7.7 ps at FF (-12.9 to -4.4) | `make flat-timing` |
+| reset paths | plan, *Egress side through the resets* | met in sign-off's `slack`; in the flow's extraction at SS, `core_rst_n` to `in1_tready` 101.3 ps and to `in0_tready` 181.9 ps (300 ps), `egress_rst_n` to `u_egress_reset` 599.4 ps | release run; run record *Release 1.5* |
 | throughput of coded bits, ten iterations | at least 2,228 Mbit/s | 2,542 Mbit/s on the workload; 2,542 (short), 3,066 (medium), 3,365 (long) Mbit/s in the three workload runs | `test=workload` in sign-off; `make -f tb/throughput.mk throughput` |
-| SLVT share | at most 25% a level | 12.3%, 24.0%, 2.1% (routed) | `make check-final` |
+| SLVT share | at most 25% a level | 12.3%, 24.0%, 4.0% (routed) | `make check-final` |
 | decoder utilization | 50 to 54% at the base | 52.4% (11,308 of 21,570 um2 of rows, 205.956 x 211.68 um) | `make check-utilization-band`; sign-off goal |
 | conditioner utilization | 60 to 64% | 62.3% (6,688 of 10,734 um2 of rows, 194.832 x 206.28 um, 764 rows) | `make check-utilization-band`; sign-off goal |
 | die area goals | 45,500, 43,300 and 268,000 um2 | 43,597 (205.956 x 211.68 um), 40,190 (194.832 x 206.28 um) and 267,462 um2 (1,146.528 x 233.28 um, 4.91:1) | sign-off goals |
@@ -125,11 +129,11 @@ those figures are estimates.
 | routing | no violation | 0 at every level, no overflow; sign-off DRC clean | flow; release runs |
 | static IR drop | 1.5% a partition, 1.0% top | 0.42%, 0.55%, 0.71% (estimates) | release runs |
 | power on the workload | (reported) | 93.8 mW a decoder, 79.9 mW the conditioner, 470.7 mW the block (estimates) | release runs |
-| coverage | 90% of lines and branches | 100.0% and 99.0% (decoder), 100.0% and 99.6% (conditioner), 99.9% and 99.1% (top) | release runs |
+| coverage | 90% of lines and branches | 100.0% and 99.0% (decoder), 100.0% and 99.6% (conditioner), 99.8% and 98.9% (top) | release runs |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 and 17 (decoder), 30 and 17 (conditioner), 26 and 17 (top) | release runs |
 | equivalence of each netlist with its RTL | proved | all three levels | sign-off `equiv` |
 | scan chains | at most 1,500 flops, one clock | 12 chains of at most 1,266 flops (decoder), 10 of at most 837 (conditioner), 63 of at most 1,266 over the block | `make sim-checks` |
-| cells | about 290,000 | 58,053, 27,726 and 12,458 synthesized (271,645 over all levels, sign-off's count); 363,022 placed (4 x 76,003 + 40,878 + 18,132) | sign-off `size` |
+| cells | about 290,000 | 58,053, 27,726 and 12,507 synthesized (271,694 over all levels, sign-off's count); 363,446 placed (4 x 76,003 + 40,878 + 18,556) | sign-off `size` |
 | code tables | as the specification | 490 entries compared with two transcriptions; one corrected | `make check-codes` |
 
 ## Final revision
@@ -148,19 +152,19 @@ and pins.
 | block outline, pins and pin order of the base | 0 changes in each | sign-off `frozen` of the top |
 | decoder outline, ports, pins and pin order of the base | 0 changes in each | sign-off `frozen` of the decoder |
 | decoder setup / hold at SS / FF | +7.3 / +9.8 ps | release run |
-| top setup / hold at SS / FF | +9.0 / +10.6 ps | release run |
-| flat timing, func and shift | +5.78 and +5.77 ps setup at SS, +10.27 ps hold at FF | `make -C build/final/src flat-timing` |
-| flat ingress setup at SS / hold at FF | **+10.70 ps (`in1_tdata[16]`), under the +20 ps aim** / +19.15 ps | the same |
+| top setup / hold at SS / FF | +19.3 / +2.6 ps | release run |
+| flat timing, func and shift | +5.01 (an ingress bit, 0.77 ps under release 1.4's +5.78) and +16.00 ps setup at SS, +10.27 ps hold at FF | `make -C build/final/src flat-timing` |
+| flat ingress setup at SS / hold at FF | **+5.01 ps (`in1_tdata[18]`), under the +20 ps aim and release 1.2's +16.51 ps** / +30.68 ps | the same |
 | decoder utilization, 54 to 58% | 55.8% (12,035 of 21,570 um2 of rows, 205.956 x 211.68 um) | `check-final` and `check-utilization-band` in the patched copy; sign-off goal |
 | chains | 12 chains of at most 1,335 flops in the decoder, 63 of at most 1,335 over the block, no new scan port | `make -C build/final/src sim-checks` |
 | throughput with the statistics packets | 2,540 Mbit/s (at least 2,228) | `test=workload` in sign-off |
-| power on the workload (estimates) | 96.0 mW a decoder, 479.7 mW the block | release runs |
+| power on the workload (estimates) | 96.0 mW a decoder, 479.4 mW the block | release runs |
 | static IR drop (estimates) | 0.54% decoder (1.5% allowed), 0.73% top (1.0%) | release runs |
 | mutants caught | 28 and 18 (decoder), 27 and 17 (top) | release runs |
-| coverage, lines and branches | 100.0% and 98.9% (decoder), 99.9% and 99.0% (top) | release runs |
+| coverage, lines and branches | 100.0% and 98.9% (decoder), 99.8% and 98.9% (top) | release runs |
 
 Figures of the final revision come from the same `make signoff` (run record
-*Release 1.4*).
+*Release 1.5*).
 
 ![The final revision: the conditioner 764 rows and the decoders 784 rows tall, with the top's band above them](runs/final_ibanda_block.png)
 
@@ -169,16 +173,18 @@ Figures of the final revision come from the same `make signoff` (run record
 `tb/pending` is empty: every own check passes in both revisions. What stays
 open or weak:
 
-* The ingress misses its aim of +20 ps of flat setup at SS (+9.45 ps in the
-  base, +10.70 ps in the final revision, on release 1.4's tops), and the base's
-  worst ingress register sits 17.4 ps before the block's mean clock arrival at
-  SS against the plan's 15 ps (the mean is 11.8 ps). The conditioner's
-  ingress budget and its layout are release 1.2's, whose bit-by-bit
-  measurement used the budget up (run record *Flat timing of the block*,
-  section *The 764-row conditioner*). The budget, margins and tree were left
-  as they are, because a tighter budget only turns more of the window into
-  hold cells inside `u_cond`. The new tops' ingress figures were not measured
-  bit by bit again.
+* The flat ingress setup at SS misses release 1.2's figures and its aim of
+  +20 ps: +7.99 ps in the base and +5.01 ps in the final revision, which is
+  also the final revision's worst flat setup path (0.77 ps under release
+  1.4's +5.78 ps). The base's ingress registers sit 16.6 ps before the block's
+  mean clock arrival at SS (22.2 ps at the worst), against the plan's 15 ps.
+  The ingress paths are release 1.2's; the figures move with the clock of each
+  top layout: the arrival at `u_cond`'s pin, which the tree builder balances
+  within its skew limit, and the late arrival of the register from which the
+  input budget counts (plan, section *Ingress budget*; review rows C3 and
+  R15-2). Four changes were tried (run record *Release 1.5*, section
+  *Layouts*); a buffer before `u_cond`'s clock pin gave the base +41.04 ps but
+  left the final revision's top short of hold at `u_cond`'s pins.
 * Decoder mutant 27 and conditioner mutant 99 survive release runs, which
   count the top bench alone, while the partition benches catch both. The top
   bench has no test for them yet. Conditioner mutant 97 (`cw_out_last` on a
@@ -190,10 +196,12 @@ open or weak:
   show what timed silicon does there, and the tree model delays both edges
   alike and makes no glitch (run record *Resets and the shift mode*, section
   *What the runs do not show*).
-* The raw resets use most of their bound of four core periods on the routed
-  tops (2,758.6 ps from `egress_rst_n` to `u_egress_reset` in the flow's
-  extraction), since nothing else asks for a shorter tree.
-* The hand-off views were not built again for release 1.4's layouts.
+* `core_rst_n` still uses most of its bound of four core periods on the routed
+  tops, since nothing asks for a shorter tree. `egress_rst_n`'s bound counts
+  from its input delay, so its wire has about 1.3 ns, and the repeater chain
+  takes 599.4 ps (base) and 536.2 ps (final revision) in the flow's
+  extraction. The egress side no longer depends on that delay.
+* The hand-off views were not built again for release 1.4's or 1.5's layouts.
 * The hand-off's LEF and Liberty views, its flat timing and its drop analysis
   are still the router's. Laypnr reads an output budget from the early clock
   arrival, under which one `llr_cond` output reads -5.5 ps and a few final
@@ -243,22 +251,21 @@ Everything is rebuilt from the committed files by `make`, into `build/`:
 | `make chain-fields-test` | `cw_out_last` only on LLR sub-blocks, over the conditioner bench's `config` and `random` runs |
 | `make FLOORPLAN_llr_cond=NAME final-llr_cond` | one of the conditioner's outlines of `flow/llr_cond/floorplans.tcl` (use its own `BUILD=` folder) |
 | `make congestion-map-LEVEL` | the cells before global routing and the router's overflowing gcells, as a picture in the level's build folder |
-| `make mend-bench`, `make final-mend-bench` | the top bench's reset and shift runs (`reset_on_offer`, `egress_reset_tree`, `core_reset_skew`, `shift_mode`, `reset_phases`) in each revision, which must pass |
-| `make mend-bench-before`, `make final-mend-bench-before` | the four new runs on each revision's RTL before the mends, which must each fail |
+| `make mend-bench`, `make final-mend-bench` | the top bench's reset and shift runs (`reset_on_offer`, `egress_reset_tree` with trees of 1,000 and 2,962 ps and resets of 2 and 3 edges, `core_reset_skew`, `shift_mode`, `reset_phases`) in each revision, which must pass |
+| `make mend-bench-before`, `make final-mend-bench-before` | the reset and shift runs on each revision's RTL before release 1.4's mends, which must each fail |
+| `make pin-bench-before`, `make final-pin-bench-before` | `egress_reset_tree` with the tree at 2,962 ps and resets of 2 and 3 edges on each revision's RTL before the egress side followed the pin, which must each fail |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. It fails
 on a router violation or negative slack at any level, and on any failed step,
 unless `tb/pending` lists that step. A step that runs but is missing from the
 report's list fails too. The run needs about 30 GB free for `build/` and
 stops before its first step with less (`CI_DISK_GB`): a clean run of release
-1.2 took at most 14.4 GB of disk and 28.6 GB of memory. CI with release 1.4's
-reset lane (`mend-bench`, `mend-bench-before`, `final-mend-bench`,
-`final-mend-bench-before`) ran in a clean clone at ee62825 with an empty
-HOME in 2,497 s, at most 28.4 GB of memory: 45 steps passed and
-`top-logic-test` failed, because its FIFO unit bench still tied a removed
-port. d793593 mends that bench, and `make top-logic-test` then passed in the
-clone; CI as a whole was not run again. On a full disk the steps that happened
-to write failed with unrelated messages. The project needs the sign-off
+1.2 took at most 14.4 GB of disk and 28.6 GB of memory. CI passed every step
+at fd5b87c (release 1.4, 2,878 s). Release 1.5 adds `pin-bench-before` and
+`final-pin-bench-before` to the reset lane; both ran by hand, every run
+failing on the RTL before the mend as required, and CI as a whole was not run
+on release 1.5. On a full disk the steps that happened to write failed with
+unrelated messages. The project needs the sign-off
 command `signoff`, which judges every level from `signoff/NAME.toml`; only its
 `SIGNOFF PASS` counts as signed off. A rebuild of one commit gives the same
 layouts and GDS byte for byte, so a level's sign-off run stays valid for the
