@@ -87,10 +87,11 @@ Egress through a reset of one domain
 Every beat offered on ``eg_*`` is whole: ``eg_tdata``, ``eg_tlast`` and
 ``eg_tuser`` of one beat exactly as the core side wrote it into the egress FIFO,
 or an abort beat (``eg_tuser`` = 3, ``eg_tlast`` = 1, ``eg_tdata`` = 0). A beat
-on offer stays on offer, unchanged, until it is accepted, unless an egress reset
-clears it. Packets leave whole and in order, and a packet cut by a core reset is
-closed by exactly one abort beat. This holds at any phase of a reset edge
-against ``egress_clk`` and ``core_clk``.
+on offer stays on offer, unchanged, until it is accepted. An egress reset may
+replace it at e1 or e2 (counted as below) and offers nothing after e2. Packets
+leave whole and in order, and a packet cut by a core reset is closed by exactly
+one abort beat. This holds at any phase of a reset edge against ``egress_clk``
+and ``core_clk``.
 
 Below, e1 is the first rising edge of ``egress_clk`` after the reset input falls
 (or rises), e2 the next, and so on. If the input changes within the setup and
@@ -220,8 +221,8 @@ Ports of the block
      - west
 
 Both streams follow AXI4-Stream: a beat transfers in a cycle in which
-``tvalid`` and ``tready`` are both 1, and ``tvalid`` is never withdrawn before
-that. The north and south edges carry no signal pin.
+``tvalid`` and ``tready`` are both 1, and outside a reset ``tvalid`` is never
+withdrawn before that. The north and south edges carry no signal pin.
 
 Scan chains
 ~~~~~~~~~~~
